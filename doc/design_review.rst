@@ -1,0 +1,149 @@
+Methone-PWC design review
+=========================
+
+The plan was reviewed before any design work by reviewers who had no part in it, and a second time from the
+requirements and the plan alone. Each row gives the failing case, its severity, the fix, and the bench run or flow run
+that covers it. Bench runs are named by their plusargs (``test=inval`` and so on), flow runs by their record in the runs
+folder.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - O1
+     - A fill held at the fill port through a sweep is accepted after ``mnt_done`` from a slot that the walker has
+       already reused, and is written.
+     - serious
+     - A walker issues no lookup on a slot until every fill of its previous walk has been accepted. The bench's walker
+       model obeys and checks it.
+     - ``test=inval`` (fill held through a sweep, slot reuse)
+   * - O2
+     - Four slots per walker allow 0.8 lookups per cycle per walker, below the peak of 4.0.
+     - serious
+     - Eight slots per walker in the plan, 32 after the second review (S1).
+     - ``test=peak``
+   * - O3
+     - The replay pulse came before a response that still carried the removed pointer.
+     - serious
+     - A lookup accepted before t whose response comes after t returns a miss. The slot records its pointer at the
+       edge that loads the response register.
+     - ``test=inval`` (invalidation in each cycle of an in-flight lookup)
+   * - O4
+     - Sixteen walks of one region each fill the same level-0 pointer and evict every other identifier.
+     - serious
+     - A level-0 fill compares its key with every entry and rewrites the match.
+     - ``test=fills`` (concurrent level-0 fills of one key)
+   * - O5
+     - Two ASIDs in one 2 MB region evict each other's level-2 entry while the other way stays invalid.
+     - minor
+     - The merge target matches level, tag, VMID, ASID field and shared flag after the hint is applied.
+     - ``test=fills`` (merge rule)
+   * - L1
+     - Staleness is lost on slot reuse or on a core reset, and an old fill is written.
+     - serious
+     - The slot reuse rule of O1, and a core reset leaves every slot stale.
+     - ``test=inval``, ``test=resets``
+   * - L2
+     - A lookup that waited out the sweep delivered an upper result found before the clear.
+     - serious
+     - As O3, and a waiting lookup searches the upper array again in the cycle it is granted.
+     - ``test=inval``
+   * - L3
+     - A level-0 fill written at the end of t survived the upper clear, which matched only the entries of cycle t.
+     - serious
+     - The invalidation is registered at t and the upper array compares and masks in t+1, the fill written at the end
+       of t included.
+     - ``test=inval`` (level-0 fill in the acceptance cycle)
+   * - L4
+     - A reset asserted with valid and ready high lost a lookup that the walker counted as accepted, and the TAP did
+       not reset with ``tck`` stopped.
+     - serious
+     - Readies are registers lowered by the synchronized reset a cycle before the logic is reset (S4). TAP flops take
+       ``trst_n`` asynchronously.
+     - ``test=resets``
+   * - L5
+     - An AHB reset cleared held hint data that the core was capturing, and the core wrote a mix.
+     - serious
+     - Held words have no reset and change only when their own side starts a transfer.
+     - ``test=ahb`` (reset of either side in each cycle of a hint transfer)
+   * - B1
+     - The throughput estimate left out fills, which take two bank cycles each ahead of lookups.
+     - serious
+     - The specification defines the sustained workload with its fills, and the bench measures it.
+     - ``test=workload``
+   * - B2
+     - The maintenance-to-replay path had about 9 ps of margin inside the 491 ps input budget.
+     - serious
+     - The maintenance inputs go only into the invalidation register. The upper clear, the kill and the replay compare
+       run in t+1 from that register, inside the 611 ps output budget.
+     - placed timing of the replay outputs, run ``place1``
+   * - B3
+     - The unit estimates added to 45,900 cells and left out about 10,800 SRAM hold buffers.
+     - serious
+     - The table was corrected. The macros' clock is planned about 80 ps early. The first synthesis sets
+       ``UPPER_ENTRIES``.
+     - first synthesis, run ``synth1``
+   * - B4
+     - The path budgets used optimistic cell figures.
+     - minor
+     - The specification carries the corrected figures (Budgets).
+     - placed timing, run ``place1``
+   * - B5
+     - The IR estimate used the block average, while the macro row draws about 50% more.
+     - minor
+     - Straps sized for the macro row, bumps as several source points, and a BIST-case drop run.
+     - not run yet (first full flow pass)
+   * - B6
+     - The outline gave 54.5%, and the north pins could not be both central and over a channel.
+     - minor
+     - About 406 x 101.5 um for 53%, maintenance wires cross the macro row on M5 and M7.
+     - floorplan check in CI
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - A slot is held for the whole walk, so eight slots a walker allow 2.5 lookups per cycle only with walks of under
+       13 cycles, while a walk that reads one descriptor takes about 25.
+     - serious
+     - 32 slots per walker (``walk[4:0]``, ``replay[31:0]``) with reduced keys. The workload's walk latency is specified.
+     - ``test=workload``
+   * - S2
+     - A fill queued behind another is accepted from a stale slot, the slot is reused, and the stale check later sees
+       it fresh.
+     - serious
+     - The stale bit is sampled at acceptance and carried with the fill.
+     - ``test=fills`` (stale fill behind another fill)
+   * - S3
+     - A core reset alone loses responses of lookups in flight and the pointers that later replays need.
+     - serious
+     - The end of init pulses every replay bit once, and that pulse also cancels every lookup waiting for a response.
+     - ``test=resets``
+   * - S4
+     - An asynchronously asserted reset lowered a ready too late for the walker to see it before the edge.
+     - serious
+     - Reset is synchronized on assertion as well, readies fall first and the logic is reset a cycle later.
+     - ``test=resets``
+   * - S5
+     - Scan and MBIST both miss the bank logic behind the SRAM outputs.
+     - serious
+     - Every macro's chip enable is held low while ``scan_en`` is high, so patterns write a row in one capture and read
+       it in the next.
+     - not run yet (scan insertion and ATPG are later work)

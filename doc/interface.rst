@@ -1,0 +1,242 @@
+Methone-PWC interface
+=====================
+
+This note specifies what is seen at the ports and registers of ``pwc``, fully enough to verify from. Cycles are
+``core_clk`` cycles unless a port belongs to ``ahb_clk`` or ``tck``. A transfer is accepted in the cycle in which valid
+and ready are both high. Every ready is a register, so no output depends combinationally on an input of the same port.
+
+Ports
+-----
+
+``W`` is 0 to 3. The parameter ``UPPER_ENTRIES`` (10 to 18) sets the number of level-0 entries.
+
+==========================  ===  ========  ==========================================================================
+port                        dir  width     meaning
+==========================  ===  ========  ==========================================================================
+``core_clk``                in   1         core clock, 850 MHz
+``ahb_clk``                 in   1         AHB clock, 500 MHz
+``tck``                     in   1         TAP clock, 50 MHz
+``core_rst_n``              in   1         core reset, active low, asynchronous
+``ahb_rst_n``               in   1         AHB reset, active low, asynchronous
+``trst_n``                  in   1         TAP reset, active low, asynchronous
+``wlkW_req_valid``          in   1         lookup request
+``wlkW_req_ready``          out  1         block can accept a lookup
+``wlkW_req_va``             in   47:21     virtual address
+``wlkW_req_level``          in   1:0       level whose pointer is wanted (0, 1, 2; 3 reads as 2)
+``wlkW_req_asid``           in   15:0      ASID
+``wlkW_req_vmid``           in   15:0      VMID
+``wlkW_req_walk``           in   4:0       walk slot of this walker
+``wlkW_rsp_valid``          out  1         response, no backpressure
+``wlkW_rsp_walk``           out  4:0       walk slot of the lookup
+``wlkW_rsp_hit``            out  1         a pointer is returned
+``wlkW_rsp_level``          out  1:0       level of the pointer returned
+``wlkW_rsp_ptr``            out  47:12     next-table pointer
+``wlkW_rsp_attr``           out  4:0       permission bits of the entry
+``wlkW_replay``             out  31:0      one bit per walk slot, one-cycle pulse
+``fill_valid``              in   1         fill request
+``fill_ready``              out  1         block can accept a fill
+``fill_data``               in   127:0     entry, format below
+``fill_walker``             in   1:0       walker that made the fill
+``fill_walk``               in   4:0       walk slot that made the fill
+``mnt_valid``               in   1         invalidation request
+``mnt_ready``               out  1         block can accept an invalidation
+``mnt_op``                  in   1:0       0 by ASID, 1 by VMID, 2 by VA, 3 all
+``mnt_vmid``                in   15:0      VMID (ops 0, 1, 2)
+``mnt_asid``                in   15:0      ASID (op 0)
+``mnt_va``                  in   47:21     VA (op 2)
+``mnt_done``                out  1         one-cycle pulse when the invalidation completes
+``ahb_hsel``                in   1         AHB-Lite slave select
+``ahb_haddr``               in   11:0      byte address
+``ahb_htrans``              in   1:0       transfer type
+``ahb_hwrite``              in   1         write
+``ahb_hsize``               in   2:0       size, only 2 (32 bits) is legal
+``ahb_hwdata``              in   31:0      write data
+``ahb_hready``              in   1         previous transfer done
+``ahb_hreadyout``           out  1         slave ready
+``ahb_hrdata``              out  31:0      read data
+``ahb_hresp``               out  1         1 is ERROR
+``tck``, ``tms``, ``tdi``   in   1         IEEE 1149.1 TAP
+``tdo``                     out  1         changes on the falling edge of ``tck``
+``test_mode``               in   1         test mode, 0 in functional use
+``scan_en``                 in   1         scan shift enable, 0 in functional use
+``scan_in``                 in   11:0      scan chain inputs
+``scan_out``                out  11:0      scan chain outputs (driven only once the chains are stitched)
+==========================  ===  ========  ==========================================================================
+
+``wlkW_rsp_level``, ``wlkW_rsp_ptr`` and ``wlkW_rsp_attr`` carry no meaning while ``wlkW_rsp_hit`` is 0, and the
+response fields carry no meaning while ``wlkW_rsp_valid`` is 0.
+
+Entry format
+------------
+
+``fill_data`` and every stored entry use one 128-bit format.
+
+========  ==========  ============================================================================================
+bits      field       notes
+========  ==========  ============================================================================================
+0         valid       ignored in a fill, which is written valid
+2:1       level       0, 1 or 2; a fill at level 3 is dropped
+29:3      VA tag      VA[47:21]; only the bits above the level's granule count and are stored, the rest as zero
+45:30     ASID        stored as zero when the entry is shared
+61:46     VMID
+62        shared      the fill's own bit, ORed with the hint
+98:63     pointer     PA[47:12] of the next table
+103:99    attr        permission bits, returned unchanged
+126:104   reserved    written as zero
+127       parity      even parity over bits 126:0, computed by the block; ignored in a fill
+========  ==========  ============================================================================================
+
+Lookups and responses
+---------------------
+
+- Each walker may offer one lookup per cycle. The response for a lookup accepted in cycle c is delivered in cycle c+5
+  when it meets no bank conflict, and later by the cycles it waited. Responses are in acceptance order per walker.
+- A level-1 or level-2 lookup returns the bank entry of that level if it hits, else the level-0 entry if it hits, else a
+  miss. A level-0 lookup returns the level-0 entry or a miss. The hit rule is in the specification (Pointer levels and
+  entries).
+- A parity error in a searched entry reads as a miss for that entry and increments ``PARITY_ERRORS``.
+
+Walker rules
+------------
+
+- A walk begins when its lookup is accepted. A walker issues no lookup on a slot until the slot's previous walk has ended
+  and every fill of it has been accepted, and at the earliest in the cycle after the last fill's acceptance.
+- A replay pulse on bit s of ``wlkW_replay`` means that a pointer which walk s may have used was removed. The walker
+  abandons walk s and starts it again from the table base, and it sends no fill of the abandoned walk that it has not
+  yet offered. A fill already offered may stay offered, and the block drops it.
+- A replay pulse that comes in the same cycle as the slot's response, or while its lookup waits for the response,
+  applies to that walk as well.
+- After a core reset, every bit of every ``wlkW_replay`` pulses once, in the cycle before the readies rise, and
+  ``mnt_done`` pulses in the same cycle. Every walk in flight is abandoned, and a lookup that was accepted before the
+  reset gets no response. The walker takes the whole pulse in that one cycle.
+- A miss that the kill rule forced looks like any miss, and the walk starts from the table base.
+
+Invalidation
+------------
+
+An invalidation accepted in cycle t has these outcomes.
+
+=================================================  ==================================================================
+event                                              outcome
+=================================================  ==================================================================
+response delivered in t or earlier                 as looked up; its slot's replay bit is high in t+1 if it matches
+lookup accepted in or before t, response after t   a miss (``rsp_hit`` 0), and its slot is stale
+lookup accepted in or after t+1                    never sees a matching entry
+fill written by the end of t                       removed by the sweep if it matches
+fill accepted in or before t, not yet written      dropped
+fill offered from t+1                              waits, ``fill_ready`` is low until the sweep ends
+fill from a slot stale when accepted               dropped, however long it waited
+replay bits                                        high in t+1 for every slot whose used pointer may match
+fill offered and bank lookups after the sweep      resume in t+129
+``mnt_done``                                       pulses in t+129; ``mnt_ready`` rises in t+130
+core reset before ``mnt_done``                     ``mnt_done`` pulses at the end of the init instead
+=================================================  ==================================================================
+
+Match by ``mnt_op``: 0 removes entries with that VMID and ASID that are not shared; 1 removes every entry of that VMID;
+2 removes entries of that VMID whose region covers ``mnt_va``, shared or not; 3 removes every entry. Entries with bad
+parity found by the sweep are removed too. Only one invalidation runs at a time.
+
+Requests that meet on one resource
+----------------------------------
+
+======================================  ======================================================================
+resource and requests                   outcome or order
+======================================  ======================================================================
+bank row, lookup and fill read          the fill goes first; the lookup waits one cycle at the scheduler
+bank row, lookup between fill read      the lookup sees the old row
+and fill write
+bank row, two fills                     the second waits until the first is written, and merges into the
+                                        written row
+bank row, sweep and anything            the sweep owns every bank; lookups wait, fills are dropped or wait
+bank row, BIST                          BIST starts only after the readies are low and every lookup, fill and
+                                        sweep has drained; queued lookups get their responses first
+upper entry, search and fill            a search in the fill's write cycle sees the old entry
+upper entry, search and clear           a matching entry is masked from searches in t+1 and cleared at its end
+upper entry, fill and clear             a fill written at the end of t is cleared in t+1; no fill is written in t+1
+two level-0 fills of one key            the second rewrites the first's entry
+walk slot, lookup and invalidation      an accept in t+1 leaves its slot fresh; all others are stale from t+2
+walk slot, fill and invalidation        a fill accepted in or before t is dropped
+walk slot, lookup and fill              not allowed by the walker rules
+hint word, fill read and AHB write      the AHB access wins the cycle; the fill reads in the next cycle and sees
+                                        the new word
+maintenance and lookups, fills          as the table above, in every pipeline cycle of the lookup or fill
+======================================  ======================================================================
+
+Hint store
+----------
+
+The hint word of an identifier is at index ``ASID[7:0] ^ ASID[15:8] ^ VMID[7:0] ^ VMID[15:8]``. A hint applies to a fill
+when the word is valid, its tag equals ``{VMID, ASID[15:8]}`` and its shared bit for the fill's level is set. The tag
+with the index names exactly one identifier. A change of a hint applies to fills that read it afterwards. Entries already
+cached keep their form, so software invalidates the identifier after changing its hint.
+
+=========  ==========================================
+bits       field
+=========  ==========================================
+23:0       tag ``{VMID[15:0], ASID[15:8]}``
+24         valid
+25         shared at level 0
+26         shared at level 1
+27         shared at level 2
+31:28      reserved, read as written
+=========  ==========================================
+
+AHB-Lite registers
+------------------
+
+Only aligned 32-bit accesses are legal. A transfer with another ``ahb_hsize`` or with ``ahb_haddr[1:0]`` not zero gets
+a two-cycle ERROR response and has no effect. While the core domain is in reset every transfer gets ERROR. A hint-word
+access waits (``ahb_hreadyout`` low) while the hint store is being cleared after a core reset or a BIST run, and the
+other registers answer at once, so that STATUS shows the init. Unmapped addresses read as zero and ignore writes. A hint
+access takes 8 to 9 ``ahb_clk`` cycles and a register access 7 to 8, because each crosses into the core domain and back.
+
+A reset of one side in the middle of a transfer ends it as follows. The held address, data and read words have no
+reset, so no side ever captures a mix.
+
+=============================================  ==================================  ==================================
+phase when the reset acts                      core reset                          AHB reset
+=============================================  ==================================  ==================================
+request not yet raised                         ERROR, not performed                ERROR, not performed
+request raised, core has not taken it          ERROR, not performed                ERROR, write may be performed later
+core working on it                             ERROR, a write is undone by the     ERROR, write performed
+                                               init clear
+acknowledge raised, AHB side has not seen it   OKAY if the acknowledge arrives     ERROR, write performed
+                                               first, else ERROR
+acknowledge falling                            already OKAY                        already OKAY
+=============================================  ==================================  ==================================
+
+The core side takes no new request for 15 core cycles after its reset ends. Without that window a write that the master
+was told had failed could land after the init clear of a short core reset. A new request always waits until the core
+side has finished the previous one, so a response is never paired with the wrong request.
+
+=============  ======  ====  ==========================================================================
+address        name    type  contents
+=============  ======  ====  ==========================================================================
+0x000-0x3FC    HINT    rw    hint words 0 to 255, word address ``haddr[9:2]``
+0x400          STATUS  ro    bit 0 init done, bit 1 sweep running, bit 2 BIST running
+0x404          PARERR  rw    bits 15:0 parity errors seen by lookups, saturating; any write clears it
+0x408          ID      ro    0x50570001
+=============  ======  ====  ==========================================================================
+
+TAP
+---
+
+The TAP follows IEEE 1149.1 with a 4-bit instruction register, reset to IDCODE. ``tdo`` is driven on the falling edge
+of ``tck``.
+
+===========  ======  =========  ===================================================================================
+instruction  code    DR length  data register
+===========  ======  =========  ===================================================================================
+IDCODE       0x1     32         0x0B5C1001
+MBIST_CTRL   0x8     2          bit 0 start, bit 1 abort (levels held in ``tck``; a run starts on start's rise)
+MBIST_STATUS 0x9     28         bits 8:0 fail per macro (0 to 7 banks, 8 hint), 9 pass, 10 done, 11 running,
+                                27:12 core cycles of the last run
+BYPASS       0xF     1          every other code selects BYPASS too
+===========  ======  =========  ===================================================================================
+
+Resets
+------
+
+Each reset's minimum length and effect are in the specification (Resets). No port accepts a transfer while the logic
+behind it is in reset. After ``core_rst_n`` is released the walker, fill and maintenance readies stay low through the
+init (about 260 cycles), then the all-ones replay pulse comes, and the readies rise in the next cycle.

@@ -1,0 +1,316 @@
+Methone-PWC specification
+=========================
+
+Methone-PWC is the page-walk cache of the application processor's MMU. Four table walkers ask it for the deepest cached
+next-table pointer of a virtual address, fill it with the pointers that their walks find, and are told to replay a walk
+when an invalidation removes a pointer that the walk used. The block is ``pwc``, one flat ASAP7 block closed at 850 MHz
+at the SS corner (0.63 V, 100 C) with scan and MBIST. The chip carries twelve copies, one in each core's MMU.
+
+The ports and registers are specified in the interface note (Methone-PWC interface). This note gives the
+micro-architecture, the budgets, the workload, the clocking and the floorplan. The protocol model note (Methone-PWC
+protocol model) records what the Murphi models check and what they leave out.
+
+Pointer levels and entries
+--------------------------
+
+Pointer levels follow a four-level walk with a 4 KB granule. A level-L pointer is the table address held in a level-L
+descriptor, so it covers a region of the VA space:
+
+======  ===============  ==============  =========================
+level   region           VA tag bits     held in
+======  ===============  ==============  =========================
+0       512 GB           VA[47:39]       upper array (flops)
+1       1 GB             VA[47:30]       banks
+2       2 MB             VA[47:21]       banks
+======  ===============  ==============  =========================
+
+Every entry is 128 bits in the format of the interface note (valid, level, VA tag, ASID, VMID, shared, pointer,
+attributes, parity). Tag bits below the level's granule are stored as zero. An entry hits a lookup when it is valid, its
+level matches, its VA tag matches at that level's granule, its VMID is equal, it is shared or its ASID is equal, and its
+parity is good. A parity error reads as a miss and is counted.
+
+A lookup names the level whose pointer it wants. It always searches the upper array, and for level 1 or 2 it also reads
+one bank row at that level. The response carries the bank entry if it hits, else the upper entry if it hits, else a miss.
+
+Units
+-----
+
+=================  ========================================================================================  =========
+unit               job                                                                                        estimate
+=================  ========================================================================================  =========
+``pwc_upper``      ``UPPER_ENTRIES`` level-0 entries in flops, four search ports, fill and clear               14,000
+``pwc_bank`` x8    SRAM wrapper with BIST mux, tag register, two-way compare, parity, fill merge, sweep          2,300 each
+``pwc_port`` x4    request queue, bank hash, response merge and register, kill bits                             1,100 each
+``pwc_sched``      eight bank arbiters, sweep and fill ahead of lookups, round-robin lookups                    1,200
+``pwc_walks``      128 walk slots (32 per walker) with stale bits and reduced keys, replay compare              8,000
+``pwc_fill``       fill queue, stale sample, hint read and apply, parity, dispatch to upper and banks           1,500
+``pwc_hint``       256x32 hint SRAM wrapper, fill against AHB arbitration, clear, status registers               700
+``pwc_inval``      maintenance port, sweep and init sequencer, port opening after reset                          600
+``pwc_ahb``        AHB-Lite slave in ``ahb_clk``, four-phase crossing into the core                               700
+``pwc_tap``        IEEE 1149.1 TAP in ``tck``                                                                     500
+``pwc_mbist``      March C- controller in ``core_clk`` for all nine macros                                        1,000
+=================  ========================================================================================  =========
+
+The estimates add up to about 51,000 cells at 16 upper entries before scan and repair. The first synthesis replaces
+them (see Sizes below).
+
+Lookup pipeline
+---------------
+
+Cycle 0 is the acceptance cycle. The bank hash is computed from the port's inputs ahead of the queue, inside the input
+budget, so the long cycle carries only arbitration, transport and the BIST mux.
+
+=====  =====================  ================================================================================
+cycle  where                  work
+=====  =====================  ================================================================================
+0      port (south edge)      handshake, hash, write into the two-entry queue (its head is the request register)
+1      port, scheduler, bank  bank arbitration, grant back to the port, row and tag to the bank through the
+                              BIST mux, SRAM address sampled, upper array search of the granted head
+2      bank                   SRAM read, two-way compare, parity, way select, bank result register
+3      bank to port           bank result crosses back, upper result moves to the port
+4      port                   deepest-hit select, response register
+5                             ``wlkW_rsp_valid`` high
+=====  =====================  ================================================================================
+
+A conflict-free hit returns in 5 cycles against the limit of 6. A head that loses arbitration stays in its request
+register and searches the upper array again in the cycle it is granted, so responses stay in order per walker and
+never carry an upper entry cleared while the request waited. Level-0 lookups and killed lookups need no bank and are
+granted at once, in order behind the head. The spare cycle is kept for a transport register if placed timing needs it.
+
+The bank hash is an XOR fold of the region's VA bits. For level 2 it is ``VA[29:21] ^ VA[38:30] ^ VA[47:39]``, for level
+1 ``VA[38:30] ^ VA[47:39] ^ 0x1A5``. Its low three bits pick the bank and the upper six the row.
+
+Fills, invalidation and replay
+------------------------------
+
+These rules are the block's protocol. They were model-checked in Murphi before the RTL of ``pwc_walks``, ``pwc_fill``
+and ``pwc_inval`` was written, and several of them were settled by that check (Methone-PWC protocol model).
+
+Fills
+
+- A fill is accepted on ``fill_valid`` and ``fill_ready``. In the next cycle the block reads the stale bit of the walk
+  slot that made it, through the fill's registered walker and walk fields, wherever the fill then sits, and carries
+  that bit with the fill through every buffer. A stale fill is dropped. Reading the bit later, when the fill reaches
+  the hint read, lets a reused slot make an old fill look fresh.
+- The fill reads the hint word at the hash of its VMID and ASID. A fill whose identifier is marked shared at its level
+  is written with the shared flag set and its ASID field cleared. An AHB access to the hint SRAM wins a cycle against a
+  fill, which then waits one cycle.
+- Level 0 goes to the upper array at the end of the cycle after the hint read. It rewrites the entry with the same key
+  (tag, VMID, ASID field, shared), else the lowest free entry, else the round-robin victim, so concurrent walks of one
+  region leave one copy. When a search hits two entries (a shared and a private entry of one region), the lower index
+  wins.
+- Levels 1 and 2 go to the fill register of bank hash(VA, level). The bank reads the row ahead of lookups, merges the
+  entry in the next cycle into the way with the same key, else an invalid way or one with bad parity, else the way
+  chosen by the bank's replacement toggle, and writes the whole row in the cycle after, because the macro has no write
+  mask. A second fill to the same bank waits until the first is written. A lookup that reads the row between the read and
+  the write sees the old row.
+
+Invalidation, accepted in cycle t
+
+- The maintenance inputs go only into the invalidation register, at the end of t. In t+1 the upper array compares every
+  entry, one written at the end of t included, masks the matching entries from that cycle's searches and clears them at
+  the end of t+1. The mask cannot be seen at the ports, since every lookup that searches in t+1 is killed, but it is
+  kept so that the clear does not depend on the kill.
+- Every walk slot becomes stale at the end of t+1, except a slot whose new lookup is accepted in t+1. A lookup accepted
+  in t itself counts as begun before the invalidation, so its slot is stale too. In t+1 every slot whose recorded key
+  may match the invalidation has its replay bit high. Extra replays are allowed and a missing one is a failure.
+- Every lookup accepted in or before t whose response is delivered after t returns a miss. The response delivered in
+  t+1 has its hit bit gated off at the output, the response register loaded at the end of t+1 takes a hit already
+  gated, and every lookup held in the port in t+1 is marked killed. A lookup accepted in t+1 is not killed.
+- Every fill not written by the end of t is dropped. No bank or upper write happens in t+1, the fill pipeline and the
+  bank fill registers are flushed, and ``fill_ready`` stays low until the sweep ends.
+- The sweep reads each of the 64 rows in all eight banks at once and writes back the row with its matching ways cleared,
+  two cycles a row from t+1. Bank lookups wait at the scheduler while it runs. ``mnt_done`` pulses in t+129, inside
+  the limit of 136. ``fill_ready`` and bank lookups resume in that cycle and ``mnt_ready`` rises in t+130.
+- The match function is the same for the sweep, the upper clear and the slots. By ASID matches VMID and ASID and keeps
+  shared entries. By VMID matches the VMID, shared or not. By VA matches entries of that VMID whose region covers the VA,
+  shared or not. All matches every entry. The sweep also clears ways with bad parity.
+
+Walk slots
+
+- A walk begins when its lookup is accepted and holds its slot until it ends. A walker issues no lookup on a slot until
+  the slot's previous walk has ended and every fill of it has been accepted, and at the earliest in the cycle after the
+  last fill's acceptance. The block cannot tell when a walk ends, so a slot has no busy bit of its own.
+- A lookup clears its slot's stale bit and recorded key. A cleared key never matches, so a slot that waits for its
+  response is replayed only by the pulse at the end of init.
+- The slot records a reduced key of the pointer that the walk used at the edge that loads the response register. The
+  reduced key holds the hit level, four-bit XOR folds of the VMID, the ASID and the region's VA bits, and the shared
+  flag. A fold can only make a slot match more often, so it gives extra replays and never misses one.
+- A core reset leaves every slot stale. At the end of the init that follows, every replay bit of every walker pulses
+  for one cycle, in the cycle before the readies rise. A walker then abandons every walk in flight, including one whose
+  lookup was accepted and got no response, and the recorded pointers that the reset lost need no replay of their own.
+  The walker takes the whole pulse in one cycle.
+- ``mnt_done`` also pulses in that cycle, so an invalidation accepted before the reset completes. A requester with no
+  invalidation outstanding ignores it, and one whose sweep ended in the reset's first cycles may see two pulses.
+- Responses, replay bits and ``mnt_done`` are still driven from their registers in the cycle after the synchronized
+  reset asserts. A lookup accepted in that cycle gets no response, and the all-ones pulse covers it.
+
+BIST start and end
+
+- A BIST start lowers every ready and waits until no lookup is queued or in flight, no fill is in the pipeline or a
+  bank fill register, and no sweep runs. Only then does the MBIST controller take the macros. The wait is at most the
+  rest of a sweep plus a few cycles.
+- The init after BIST clears the banks and the hint store. It gives no replay pulse and no ``mnt_done``, and the upper
+  array keeps its entries, since losing a cached entry needs no replay.
+
+Throughput and the sustained workload
+-------------------------------------
+
+Four walkers holding their heads against eight banks sustain about 3.26 lookups per cycle in a simple model with no
+fills. Each bank fill takes two bank cycles ahead of lookups, so the same model falls to 2.73 at 0.5 bank fills per cycle
+and below 2.5 near 0.7. The workload therefore fixes the fill rate.
+
+The sustained random-VA workload, run by the bench as ``test=workload``:
+
+- Four walkers. Each starts a walk whenever one of its 32 slots is free, with one lookup per cycle at most.
+- Each walk looks up level 2. Its VA is drawn with probability 15/16 from a hot set of 256 regions of 2 MB spread over
+  four ASIDs of one VMID, and otherwise uniformly over the 48-bit space.
+- After the response, the walk reads one descriptor for each level that the response did not cover, 20 cycles each,
+  then offers a fill for every pointer that it read (level 0 to 2), and ends when all its fills are accepted.
+- The window starts after 2,000 cycles of warm-up and lasts 8,000 cycles. ``lookups_per_cycle`` is the number of lookups
+  accepted in the window divided by its length.
+
+With 32 slots per walker, a walk of about 30 cycles on average, and one fill in about eight walks, this workload is
+bound by bank conflicts and not by slots.
+
+Bench figures
+-------------
+
+=========================  =================================================================================  ======
+figure                     what it measures                                                                   limit
+=========================  =================================================================================  ======
+``lookups_per_cycle``      accepted lookups per core cycle in the workload's window                           >= 2.5
+``peak_lookups_per_cycle`` accepted lookups per core cycle with every walker aimed at its own banks           >= 4.0
+``hit_latency_cycles``     from the acceptance cycle to the ``rsp_valid`` cycle of a conflict-free hit        <= 6
+``replay_latency_cycles``  from the acceptance cycle of an invalidation to the matching replay pulse          <= 1
+``invalidate_cycles``      from the acceptance cycle of an invalidation by identifier to ``mnt_done``         <= 136
+``mbist_cycles``           core cycles of a whole MBIST run, read from the TAP's status register              <= 10000
+=========================  =================================================================================  ======
+
+Clocks and crossings
+--------------------
+
+=============  =========  =======  ==================================================================
+clock          period     domain
+=============  =========  =======  ==================================================================
+``core_clk``   1,176 ps   core     everything but the AHB slave and the TAP, the macros included
+``ahb_clk``    2,000 ps   AHB      AHB-Lite slave and its half of the crossing
+``tck``        20,000 ps  TAP      TAP controller and its data registers
+=============  =========  =======  ==================================================================
+
+The three clocks are mutually asynchronous. Setup uncertainty is 3% of each period and hold uncertainty 8 ps. In
+``shift`` every clock runs at 100 MHz.
+
+- AHB to core is a four-phase request and acknowledge, each through a two-flop synchronizer, with held address, data and
+  read words. A held word has no reset and changes only when its own side starts a transfer, so a reset on either side
+  never changes a word that the other side is capturing.
+- TAP to core carries held start and abort levels through synchronizers, and the core returns a synchronized done level
+  with held results that the TAP captures only after it has seen done.
+- Every crossing is bounded by ``set_max_delay -ignore_clock_latency`` of at most one core period with its hold check
+  cut. No clock groups are used.
+
+Resets
+------
+
+Each domain's reset is an asynchronous input that is synchronized on assertion and release by two flops. The
+synchronized reset first lowers every ready of that domain (readies are registers), and one cycle later it resets the
+domain's logic, so a ready has been low for a whole cycle before the state behind it is cleared and no transfer
+completes at a reset edge. ASAP7 scan flops have no asynchronous reset, so core and AHB logic uses this synchronous
+reset. The unscanned TAP flops take ``trst_n`` on asynchronous resets, so the TAP resets with ``tck`` stopped.
+
+===============  ===================  ============================================================================
+reset            minimum length       effect of this reset alone
+===============  ===================  ============================================================================
+``core_rst_n``   4 ``core_clk``       readies low, pipelines, upper array and fill queue cleared, slots stale; init
+                                      sweep clears all banks and the hint store (256 cycles), then the all-ones
+                                      replay pulse, then readies rise. AHB accesses answer ERROR meanwhile
+``ahb_rst_n``    4 ``ahb_clk``        AHB slave idle, request dropped; the core finishes or ignores a request it
+                                      already saw, and the AHB side waits for the acknowledge to fall
+``trst_n``       10 ns                TAP in Test-Logic-Reset with IDCODE selected, start and abort cleared; a
+                                      running BIST goes on to its end
+===============  ===================  ============================================================================
+
+The minimum lengths cover the two synchronizer flops, the cycle that lowers the readies and the cycle that resets the
+logic. MBIST leaves the macros' contents undefined, so its end also starts the init sweep.
+
+Budgets
+-------
+
+Port budgets are the time used outside the block. Inside, at 850 MHz with 35 ps of setup uncertainty:
+
+===========================  ==========  ========  ==========================
+path                         outside     inside    notes
+===========================  ==========  ========  ==========================
+walker and fill inputs       530 ps      611 ps    hash before the queue
+walker, fill, replay outputs 530 ps      611 ps    from the launching register
+maintenance inputs           650 ps      491 ps    into the invalidation register only
+maintenance outputs          530 ps      611 ps    our own budget, as the walker ports
+AHB-Lite in and out          1,000 ps    940 ps    at 500 MHz, 60 ps uncertainty
+TAP ``tdi``/``tms``/``tdo``  5,000 ps    14,400 ps our own budget at 50 MHz
+===========================  ==========  ========  ==========================
+
+Estimated slow-corner budgets of the long paths, with the kit's RVT figures:
+
+- Cycle 1 across the full length, scheduler at the centre: launch 100 ps, port to scheduler 110, arbitration 80, select
+  to the farthest bank 150, BIST and input mux 60, SRAM setup 55 with its 10% derate, uncertainty 35, OCV 50. About 640
+  ps of the 1,176 ps period, plus 80 ps if the macros' clock is not early.
+- The grant loop back to the port is about 500 ps.
+- SRAM read: 240 ps clock to output with derate, two-way compare and a seven-level parity tree, way select and register.
+  About 780 ps, less the macros' early clock.
+- Return of the bank result across the length into the port register: launch 100 ps, wire about 250 ps with repeaters,
+  select of the port's bank 60, setup, uncertainty and OCV 100. About 510 ps.
+- Replay: registered invalidation to 128 reduced-key compares and the port: launch 100 ps, fan-out 60, compare 80, wire
+  to the south pins 100. About 340 ps of the 611 ps output budget.
+
+Sizes
+-----
+
+The upper array's entry count moves area most, by about 850 cells an entry. ``UPPER_ENTRIES`` is set after the first
+synthesis to come nearest 50,000 cells. The measured counts by unit, the chosen value and the outline that 53% gives
+are in the runs table (Methone-PWC runs).
+
+Test
+----
+
+- Scan: every ``core_clk`` and ``ahb_clk`` flop is a scan flop. The TAP controller and instruction register are not
+  scanned, since shifting them would lose the test setup. Twelve chains are stitched in placement order after global
+  placement, balanced within 2%, with a ``DLLx1`` lockup latch wherever a chain passes between clock domains, and no
+  chain ends on a synchronizer's first stage.
+- Clock gates are ICG cells whose test enable is ``scan_en | test_mode``.
+- Every macro's chip enable is held low while ``scan_en`` is high, so a pattern can write a row in one capture and read
+  it through the bank logic (compare, way select, parity, merge, sweep) in the next.
+- MBIST runs March C- (w0, up r0 w1, up r1 w0, down r0 w1, down r1 w0, r0) with a solid and then a checkerboard
+  background on all nine macros at once, one operation a cycle. The 256-word hint macro sets the length, 5,120 cycles
+  plus start and finish, against the limit of 10,000. The 64-row macros take part for addresses 0 to 63. The BIST note
+  (Methone-PWC BIST through the TAP) gives the sequence.
+
+Floorplan
+---------
+
+The height is set by the row between the walkers (south) and the L2 TLB (north), and the outline is 4:1. The plan's
+estimate of about 9,000 um2 of standard cells after scan and repair plus 12,800 um2 of macros at 53% gives a core of
+41,100 um2, near 406 x 101.5 um. The first synthesis replaces the estimate.
+
+- The eight 64x256 macros (33.25 x 46.8 um, pins on one side on M4) stand in one row flush with the north core edge,
+  in four pairs. The left macro of each pair is mirrored (MY) so that each pair's pin edges face a 20 um logic channel.
+  Pairs are 6 um apart. The 256x32 hint macro (8.36 x 42 um) sits at the west end of the row with its pins facing east.
+- The south half holds, west to east, the AHB slave, TAP and MBIST controller, walker port 0, walker port 1, the fill
+  pipeline, the scheduler, upper array and walk slots at the centre, walker port 2 and walker port 3. The invalidation
+  engine and walk slots sit below the maintenance pins.
+- Walker w's lookup, response and replay pins lie in the w-th quarter of the south edge, the fill port at the middle of
+  the south edge, the maintenance port at the middle of the north edge, and AHB-Lite, TAP, scan, clocks and resets on
+  the west edge.
+- Over the macro row only M5 to M7 carry signals. The upper array is placed at reduced density because its four search
+  ports are the worst congestion.
+- Power: M1 and M2 rails along the rows, M5 and M6 straps, sparse M7 straps to carry M8 (horizontal) and M9 (vertical)
+  down, and a macro grid joining each macro's M4 pins from M5. No signal is routed above M7.
+- Bumps: each rail has bumps on a 50 um pitch over the block, VSS offset by 25 um from VDD. Each bump is given to the
+  drop analysis as several points on the M9 straps under its pad.
+
+Power and drop
+--------------
+
+The macros draw 4 mW each (64x256) and 1.5 mW (hint), 33.5 mW in all, each accessed every cycle, on top of about
+25 mW of logic. The requirement is a 3% static drop at 1.25 times the larger of the lookup workload and all macros under
+BIST. The drop is linear in current, so the limit is 2.4% at the workload's own power, with the macro figures added. The
+drop is also run once with the BIST workload, whose current sits in the channels beside the macros.
