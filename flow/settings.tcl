@@ -1,0 +1,57 @@
+# DESIGN
+set design_top pwc
+set design_macros {fakeram7_64x256 fakeram7_256x32}
+set bank_macro fakeram7_64x256
+set hint_macro fakeram7_256x32
+set sdc_files(func) {constraints/pwc_func.sdc constraints/pwc_ports.sdc}
+set sdc_files(mbist) {constraints/pwc_mbist.sdc constraints/pwc_ports.sdc}
+set sdc_files(shift) {constraints/pwc_shift.sdc constraints/pwc_ports.sdc}
+
+# SYNTHESIS
+# The first flavour gives the flops. DFFHQx4 has no scan twin, so flops map
+# to DFFHQN, which SDFH replaces at scan insertion.
+set vt_flavours {L R SL}
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+set synth_period 1176
+
+# FLOORPLAN
+# The core is sized for the cell area expected after scan, clock tree and
+# repair, since the 53% is a target for the finished block. Scan flops add
+# about 8% to the synthesized area here and the tree and repair about 15%.
+set target_utilization 0.53
+set aspect_ratio 4.0
+set cell_growth 1.25
+set core_margin 2.16
+set site_width 0.054
+set row_height 0.27
+set macro_halo 2.0
+set pair_channel 20.0
+set pair_gap 6.0
+set hint_channel_min 8.0
+set tap_distance 25
+set row_min_width 3.0
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+set fill_pin_span 40.0
+set mnt_pin_span 30.0
+
+# POWER GRID
+set rail_width 0.018
+set rail_pitch 0.54
+set m5_width 0.12
+set m5_spacing 0.072
+set m5_pitch 5.4
+set m6_width 0.288
+set m6_spacing 0.096
+set m6_pitch 5.4
+set m7_width 0.544
+set m7_pitch 21.6
+set top_width 1.6
+set top_pitch 10.8
+
+# PLACEMENT
+set routing_layer_min M2
+set routing_layer_max M7
+set place_density 0.62
+set upper_padding 1
+set setup_margin 0
