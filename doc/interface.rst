@@ -142,11 +142,12 @@ Requests that meet on one resource
 ======================================  ======================================================================
 resource and requests                   outcome or order
 ======================================  ======================================================================
-bank row, lookup and fill read          the fill goes first; the lookup waits one cycle at the scheduler
+bank row, lookup and fill read or       the lookup goes first; a fill operation that has waited 4 cycles goes
+write                                   first and the lookup waits one cycle at the scheduler
 bank row, lookup between fill read      the lookup sees the old row
 and fill write
-bank row, two fills                     the second waits until the first is written, and merges into the
-                                        written row
+bank row, two fills                     the second waits in the bank until the first is written, and merges
+                                        into the written row
 bank row, sweep and anything            the sweep owns every bank; lookups wait, fills are dropped or wait
 bank row, BIST                          BIST starts only after the readies are low and every lookup, fill and
                                         sweep has drained; queued lookups get their responses first
@@ -189,6 +190,10 @@ a two-cycle ERROR response and has no effect. While the core domain is in reset 
 access waits (``ahb_hreadyout`` low) while the hint store is being cleared after a core reset or a BIST run, and the
 other registers answer at once, so that STATUS shows the init. Unmapped addresses read as zero and ignore writes. A hint
 access takes 8 to 9 ``ahb_clk`` cycles and a register access 7 to 8, because each crosses into the core domain and back.
+
+The AHB slave leaves its reset three ``ahb_clk`` cycles after ``ahb_rst_n`` rises (two synchronizer stages and the
+stage that lowers the readies). A transfer whose address phase falls in the reset or in those three cycles gets ERROR,
+and the first transfer after them completes normally. ``ahb_hreadyout`` is high while the slave is idle, in reset too.
 
 A reset of one side in the middle of a transfer ends it as follows. The held address, data and read words have no
 reset, so no side ever captures a mix.

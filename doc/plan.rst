@@ -99,11 +99,13 @@ Fills
   (tag, VMID, ASID field, shared), else the lowest free entry, else the round-robin victim, so concurrent walks of one
   region leave one copy. When a search hits two entries (a shared and a private entry of one region), the lower index
   wins.
-- Levels 1 and 2 go to the fill register of bank hash(VA, level). The bank reads the row ahead of lookups, merges the
-  entry in the next cycle into the way with the same key, else an invalid way or one with bad parity, else the way
-  chosen by the bank's replacement toggle, and writes the whole row in the cycle after, because the macro has no write
-  mask. A second fill to the same bank waits until the first is written. A lookup that reads the row between the read and
-  the write sees the old row.
+- Levels 1 and 2 go to the fill unit of bank hash(VA, level), which holds one fill in progress and one waiting. The
+  unit reads the row in a cycle in which no lookup uses the bank, merges the entry in the next cycle into the way with
+  the same key, else an invalid way or one with bad parity, else the way chosen by the bank's replacement toggle, and
+  writes the whole row in the next free cycle, because the macro has no write mask. A read or write that has waited 4
+  cycles reserves the bank for one cycle, so the scheduler holds that bank's lookups back and the fill goes. The waiting
+  fill reads the row after the first one's write, so it merges into the written row. A lookup that reads the row between
+  a fill's read and its write sees the old row. The pipeline waits only when the target bank already holds two fills.
 
 Invalidation, accepted in cycle t
 
@@ -157,8 +159,10 @@ Throughput and the sustained workload
 -------------------------------------
 
 Four walkers holding their heads against eight banks sustain about 3.26 lookups per cycle in a simple model with no
-fills. Each bank fill takes two bank cycles ahead of lookups, so the same model falls to 2.73 at 0.5 bank fills per cycle
-and below 2.5 near 0.7. The workload therefore fixes the fill rate.
+fills. A bank fill takes two bank cycles, a read and a write. Taken ahead of lookups, as the plan first had it, they cut
+the same model to 2.73 at 0.5 bank fills per cycle and below 2.5 near 0.7. Fills therefore take the cycles in which
+their bank has no lookup, and go ahead of lookups only after waiting 4 cycles. With 2.5 lookups per cycle over eight
+banks a bank is idle in about two cycles of three, so a fill rarely waits that long.
 
 The sustained random-VA workload, run by the bench as ``test=workload``:
 
@@ -225,7 +229,8 @@ reset            minimum length       effect of this reset alone
                                       sweep clears all banks and the hint store (256 cycles), then the all-ones
                                       replay pulse, then readies rise. AHB accesses answer ERROR meanwhile
 ``ahb_rst_n``    4 ``ahb_clk``        AHB slave idle, request dropped; the core finishes or ignores a request it
-                                      already saw, and the AHB side waits for the acknowledge to fall
+                                      already saw, and the AHB side waits for the acknowledge to fall. A transfer
+                                      during the reset or the three cycles after ``ahb_rst_n`` rises gets ERROR
 ``trst_n``       10 ns                TAP in Test-Logic-Reset with IDCODE selected, start and abort cleared; a
                                       running BIST goes on to its end
 ===============  ===================  ============================================================================

@@ -15,6 +15,13 @@ foreach file $sdc_files(func) {
 source $platform_dir/setRC.tcl
 set_routing_layers -signal $routing_layer_min-$routing_layer_max -clock $routing_layer_min-$routing_layer_max
 set_dont_use $dont_use_cells
+
+# TIE CELLS
+# Synthesis leaves one tie cell of each kind for the whole block, so each load
+# gets a copy of its own next to it.
+repair_tie_fanout -separation $tie_separation TIEHIx1$cell_suffix/H
+repair_tie_fanout -separation $tie_separation TIELOx1$cell_suffix/L
+
 estimate_parasitics -placement
 
 # REPAIR AT SS

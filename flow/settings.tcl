@@ -54,4 +54,5 @@ set routing_layer_min M2
 set routing_layer_max M7
 set place_density 0.62
 set upper_padding 1
+set tie_separation 2.0
 set setup_margin 0
