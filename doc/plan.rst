@@ -35,24 +35,32 @@ one bank row at that level. The response carries the bank entry if it hits, else
 Units
 -----
 
-=================  ========================================================================================  =========
-unit               job                                                                                        estimate
-=================  ========================================================================================  =========
-``pwc_upper``      ``UPPER_ENTRIES`` level-0 entries in flops, four search ports, fill and clear               14,000
-``pwc_bank`` x8    SRAM wrapper with BIST mux, tag register, two-way compare, parity, fill merge, sweep          2,300 each
-``pwc_port`` x4    request queue, bank hash, response merge and register, kill bits                             1,100 each
-``pwc_sched``      eight bank arbiters, sweep and fill ahead of lookups, round-robin lookups                    1,200
-``pwc_walks``      128 walk slots (32 per walker) with stale bits and reduced keys, replay compare              8,000
-``pwc_fill``       fill queue, stale sample, hint read and apply, parity, dispatch to upper and banks           1,500
-``pwc_hint``       256x32 hint SRAM wrapper, fill against AHB arbitration, clear, status registers               700
-``pwc_inval``      maintenance port, sweep and init sequencer, port opening after reset                          600
-``pwc_ahb``        AHB-Lite slave in ``ahb_clk``, four-phase crossing into the core                               700
-``pwc_tap``        IEEE 1149.1 TAP in ``tck``                                                                     500
-``pwc_mbist``      March C- controller in ``core_clk`` for all nine macros                                        1,000
-=================  ========================================================================================  =========
+The plan's estimates and the synthesis of run ``place4`` (ASAP7 cells mapped by Yosys at the SS corner, before scan
+and repair) compare as follows.
 
-The estimates add up to about 51,000 cells at 16 upper entries before scan and repair. The first synthesis replaces
-them (see Sizes below).
+=================  ==========================================================================  ==========  ===========
+unit               job                                                                         plan        synthesis
+=================  ==========================================================================  ==========  ===========
+``pwc_upper``      ``UPPER_ENTRIES`` level-0 entries in flops, four search ports, fill, clear  14,000 (16)  9,310 (10)
+``pwc_bank`` x8    SRAM wrapper with BIST mux and comparator, tag register, two-way compare,    2,300 each  4,549 each
+                   parity, fill unit with a second fill register, sweep
+``pwc_port`` x4    request queue, bank hash, response merge and register, kill bits           1,100 each  1,690 each
+``pwc_sched``      eight bank arbiters, round-robin lookups                                    1,200       1,637
+``pwc_walks``      128 walk slots (32 per walker), stale bits, reduced keys, replay compare    8,000       13,289
+``pwc_fill``       fill queue, stale sample, hint read and apply, parity, dispatch             1,500       1,666
+``pwc_hint``       256x32 hint SRAM wrapper, arbitration, clear, status registers              700         550
+``pwc_inval``      maintenance port, sweep and init sequencer, port opening after reset        600         520
+``pwc_ahb``        AHB-Lite slave in ``ahb_clk``, four-phase crossing into the core            700         647
+``pwc_tap``        IEEE 1149.1 TAP in ``tck``                                                  500         336
+``pwc_mbist``      March C- controller in ``core_clk`` for all nine macros                     1,000       281
+total                                                                                          51,000      71,585
+=================  ==========================================================================  ==========  ===========
+
+The requirements estimate about 50,000 cells. At 16 upper entries the first synthesis gave 70,528 cells (run
+``synth1``), so ``UPPER_ENTRIES`` is set to 10, the value nearest 50,000 in the accepted range of 10 to 18. The total is
+still well above the estimate (65,641 in run ``synth2``, 71,585 in run ``place4`` after the fixes that placement called
+for), and the planned size of the block is corrected to about 72,000 cells before scan and repair. Two things the plan did not cost make up most of the difference. The banks carry a 256-bit row merge, a held
+way and a second fill register, and the walk slots grew fourfold after the second review (S1).
 
 Lookup pipeline
 ---------------
@@ -270,9 +278,11 @@ Estimated slow-corner budgets of the long paths, with the kit's RVT figures:
 Sizes
 -----
 
-The upper array's entry count moves area most, by about 850 cells an entry. ``UPPER_ENTRIES`` is set after the first
-synthesis to come nearest 50,000 cells. The measured counts by unit, the chosen value and the outline that 53% gives
-are in the runs table (Methone-PWC runs).
+The upper array's entry count moves area most, by about 810 cells an entry (runs ``synth1`` and ``synth2``).
+``UPPER_ENTRIES`` is 10 (see Units). The standard cells take about 8,700 um2 after synthesis and the macros 12,803 um2.
+The floorplan sizes the core for 1.25 times the synthesized cell area, the allowance for scan, the clock tree and
+repair, plus the macros, at 53%. That gives a core of 426.60 x 106.65 um (run ``place4``), where placement reads 47.9%
+before scan and the clock tree.
 
 Test
 ----
@@ -294,7 +304,8 @@ Floorplan
 
 The height is set by the row between the walkers (south) and the L2 TLB (north), and the outline is 4:1. The plan's
 estimate of about 9,000 um2 of standard cells after scan and repair plus 12,800 um2 of macros at 53% gives a core of
-41,100 um2, near 406 x 101.5 um. The first synthesis replaces the estimate.
+41,100 um2, near 406 x 101.5 um. With the synthesized area of run ``place4`` the core is 426.60 x 106.65 um
+(45,497 um2) inside a die of 430.92 x 110.97 um.
 
 - The eight 64x256 macros (33.25 x 46.8 um, pins on one side on M4) stand in one row flush with the north core edge,
   in four pairs. The left macro of each pair is mirrored (MY) so that each pair's pin edges face a 20 um logic channel.

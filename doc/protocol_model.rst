@@ -20,7 +20,13 @@ Running
 ``cc -O2 -mcx16`` and runs it with four threads and a limit of 300 s. It fails
 on any failed property, on a cover that is never reached and on a run over the
 limit. It is not part of CI. The tool is the Debian package ``rumur``, version
-2025.02.02. The results below are from one such run.
+2025.02.02. The results below are from one run of ``make model``, which printed
+these lines::
+
+   model messages: 348888 states, 2745497 rules fired in 7s. wall 7 s
+   model messages: PASS
+   model pipeline: 3255771 states, 22584644 rules fired in 63s. wall 63 s
+   model pipeline: PASS
 
 .. list-table::
    :header-rows: 1
@@ -33,12 +39,12 @@ limit. It is not part of CI. The tool is the Debian package ``rumur``, version
    * - messages
      - 348,888
      - 2,745,497
-     - 8 s
+     - 7 s
      - no error found
    * - pipeline
-     - 3,543,550
-     - 23,444,010
-     - 67 s
+     - 3,255,771
+     - 22,584,644
+     - 63 s
      - no error found
 
 Every field of an idle record (an empty pipeline stage, a free slot, a walk
@@ -96,13 +102,15 @@ identifiers hash. Each step is one cycle of these registers:
      - two entries, search at grant, fill that rewrites the same key, clear
        in t+1 with the t+1 search mask
    * - bank row
-     - two ways, fill read, merge and write in three cycles, sweep read and
-       write
+     - two ways, a fill unit whose read and write each wait for a free bank
+       cycle, with the age of the waiting operation, the merge in the cycle
+       after the read, the next register that holds a second fill, sweep
+       read and write
    * - walk slots
      - stale bit and recorded key for each slot
    * - fills
-     - two-entry queue (head is F1), F2 register, bank fill register, stale
-       bit carried from the cycle after acceptance
+     - two-entry queue (head is F1), F2 register, stale bit carried from the
+       cycle after acceptance
    * - invalidation
      - registered invalidation (high in t+1), sweep state, ``mnt_ready``,
        ``mnt_done``
@@ -110,14 +118,26 @@ identifiers hash. Each step is one cycle of these registers:
      - two-cycle reset, init, replay pulse, BIST drain, BIST, init after BIST
 
 The model includes only the stalls and bypasses that the specification
-states. These are the bank arbitration order (BIST, sweep, fill register,
-lookups), lookups waiting at the scheduler while a sweep runs, a fill waiting
-for the bank fill register, an AHB access to the hint store holding F1 for a
-cycle, ``fill_ready`` and ``mnt_ready`` falling for the sweep, and every ready
-falling for reset, init and BIST. Lookups
+states. These are the bank arbitration order (BIST and init, sweep, a fill
+operation that has reserved the bank, lookups, then the fill unit in a cycle
+left free), lookups waiting at the scheduler while a sweep runs or a fill
+operation has reserved the bank, the fill unit's read and write each waiting
+for a cycle in which no lookup is granted to the bank and no sweep or init
+owns it, F2 waiting while the bank's next register is full, an AHB access to
+the hint store holding F1 for a cycle, ``fill_ready`` and ``mnt_ready``
+falling for the sweep, and every ready falling for reset, init and BIST. No
+fill is in the bank while the sweep, init or BIST owns it, and the model
+asserts this, so only lookups hold the fill unit back. Lookups
 arrive as inputs of the cycle. The walker registers its fill and end of walk,
 and the requester registers its invalidation, so these are decided between
 cycles, before the walker sees the next cycle's replay.
+
+In the block a fill operation reserves the bank after it has waited 4 cycles.
+The model uses a limit of 1. With one walker and two slots, lookups hold the
+bank for at most two cycles in a row, so at the block's limit the reservation
+would never hold a lookup back. We ran the model with limits of 2 and 4. Both
+passed every property and left only the cover of a lookup held back by the
+reservation unreached.
 
 Properties
 ----------
@@ -153,26 +173,37 @@ core reset as begun early. The properties are stated on these marks.
    * - one copy of each key in the upper array and in the row
      - not modelled
      - invariant
+   * - the fill unit never reads or writes the row while the sweep, init or
+       BIST owns it
+     - not modelled
+     - assertion
    * - responses in acceptance order, each to a waiting slot
      - assertion
      - assertion
    * - no deadlock
      - liveness: walker and requester can always go idle
-     - bounded waits: response or init replay within 9 cycles of
-       acceptance, fill accepted within 10 cycles of ``fill_valid``,
-       ``mnt_done`` 3 cycles after acceptance or at the end of init
+     - bounded waits: response or init replay within 6 cycles of
+       acceptance, fill accepted within 10 cycles of ``fill_valid``, a bank
+       fill's read and write each done by the time it has waited the age
+       limit, ``mnt_done`` 3 cycles after acceptance or at the end of init
 
 Rumur checks liveness properties far too slowly on the pipeline model, so that
 model bounds every wait instead. The bounds are the worst cases that the model
-reaches at its size. A lookup waits longest behind two bank fills that take
-its bank for their read and write cycles. A fill waits longest through a
-sweep, a BIST drain and the BIST.
+reaches at its size, and each run with a bound one lower fails on that bound.
+A lookup waits at most one cycle at the scheduler, for the sweep's write or
+for one reserved fill operation, so its response comes at most 6 cycles after
+acceptance, 5 for the pipeline and 1 of wait. Before fills took only free
+cycles, a lookup waited up to 4 cycles behind the read and write of two fills
+and the bound was 9. A fill waits longest through a sweep, a BIST drain and
+the BIST, which the fill unit does not lengthen, so that bound stays at 10.
 
 What the models leave out
 -------------------------
 
 * Four walkers, bank arbitration between them and starvation of one walker by
   the fills of others. Both models have one walker.
+* Fill operations that wait more than one cycle. The age limit is 1 in the
+  model and 4 in the block, for the reason given under Pipeline model.
 * Replacement. With two keys in two entries no entry is ever replaced, so
   neither victim pointer is modelled.
 * The sweep over 64 rows. The model sweeps one row in three cycles (read,
@@ -181,7 +212,11 @@ What the models leave out
   kept in the model but never tested by it.
 * The hint store, shared flags, match by ASID, VMID and VA, parity and the
   pointer data. An invalidation matches by identifier or all.
-* Several fills of one walk. Each walk fills at most once.
+* Several fills of one walk. Each walk fills at most once, so at most two
+  bank fills are in flight and F2 never finds the next register full. The
+  wait is kept in the model but never tested by it. A version in which a walk
+  may fill twice reaches the wait, but it ran for 582 s and 33 million states
+  before it stopped on one of its wait bounds, far over the limit.
 * AHB accesses in consecutive cycles. The four-phase crossing spaces them
   further apart.
 * BIST in the message model, and the length of init and BIST (one cycle each
@@ -228,9 +263,20 @@ Rules settled by the models
 10. The sweep reads its first row in t+1, so ``mnt_done`` is high in cycle
     t+129 for 64 rows. ``fill_ready`` and bank lookups resume in the
     ``mnt_done`` cycle, and ``mnt_ready`` rises in the cycle after.
-11. A level-0 fill writes the upper array at the end of F2. The bank fill
-    register loads only when it is idle. There is no hand-over at the edge of
-    its write.
+11. A level-0 fill writes the upper array at the end of F2. A bank fill
+    leaves F2 whenever the bank's next register is empty. It goes straight
+    into the fill unit when the unit is idle or writes in that cycle, and
+    otherwise it parks in the next register. The unit's read and its write
+    each wait for a cycle in which no lookup is granted to the bank and no
+    sweep or init owns it. An operation that has waited 4 cycles (1 in the
+    model) reserves the bank through a registered condition, so in the next
+    cycle the scheduler grants that bank no lookup and the operation goes.
+    The merge is in the cycle after the read. A lookup granted between the
+    read and the write reads the old row. A parked fill starts in the cycle
+    of the write ahead of it and reads at the earliest in the next cycle, so
+    it merges into the written row and never uses a free cycle while that
+    write waits (cases 16 and 18). The registered invalidation drops the
+    unit and the next register together (case 17).
 12. A BIST start lowers every ready and waits until the lookup stages, the
     fill pipeline and any running sweep are empty, then the MBIST controller
     takes the macros. The init after BIST gives neither a replay nor
@@ -335,3 +381,26 @@ case t is the cycle in which the invalidation is accepted.
      - walker acts on a removed pointer without replay
      - hit delivered before t, then an invalidation of its identifier. The
        slot's replay bit is high in t+1.
+   * - 16
+     - parked fill reads in the write cycle of the fill ahead of it
+       (pipeline)
+     - row changed between a fill's read and write
+     - two bank fills of one key from two slots, accepted in consecutive
+       cycles. The second parks in the next register, reads the row no
+       earlier than the cycle after the first one's write, and the row holds
+       one copy of the key. With two keys the row holds both.
+   * - 17
+     - registered invalidation does not clear the next register (pipeline)
+     - fill of an early walk written
+     - two bank fills accepted in consecutive cycles, with the second parked
+       in the next register when an invalidation is accepted in t. Neither
+       is written.
+   * - 18
+     - parked fill reads the row in a free cycle while the write of the
+       fill ahead of it waits (pipeline)
+     - row changed between a fill's read and write
+     - two bank fills of one key to one bank, accepted in consecutive
+       cycles, once with no lookups and once with lookups to that bank in
+       every cycle after the first one's merge. The first fill writes in the
+       first cycle left free (the reserved cycle in the second run), the
+       second reads after that write, and the row holds one copy of the key.

@@ -8,8 +8,12 @@ const
   QUEUE: 2;
   FILL_QUEUE: 2;
   SWEEP_CYCLES: 3;                      -- read, write, mnt_done for one row
-  LOOKUP_WAIT: 9;                       -- cycles to a response or the init replay
+  LOOKUP_WAIT: 6;                       -- cycles to a response or the init replay
   FILL_WAIT: 10;                        -- cycles from fill_valid to acceptance
+
+  -- The block's limit is 4. One walker with two slots holds the bank for at
+  -- most two cycles in a row, so the model uses 1 to reach the reservation.
+  FILL_AGE_LIMIT: 1;
 
 type
   slot_t: scalarset(SLOTS);
@@ -22,10 +26,12 @@ type
   age_t: 0 .. SWEEP_CYCLES;
   lookup_age_t: 0 .. LOOKUP_WAIT;
   fill_age_t: 0 .. FILL_WAIT;
+  operation_age_t: 0 .. FILL_AGE_LIMIT;
   event_t: enum { NO_EVENT, CORE_RESET, BIST_START, AHB_ACCESS };
 
   phase_t: enum { RUN, RESET, INIT, PULSE, DRAIN, BIST, BIST_INIT };
   sweep_t: enum { SWEEP_IDLE, SWEEP_READ, SWEEP_WRITE, SWEEP_DONE };
+  -- BF_READ and BF_WRITE hold a pending read or write
   bank_fill_phase_t: enum { BF_IDLE, BF_READ, BF_MERGE, BF_WRITE };
   walk_state_t: enum { IDLE, WAITING, WALKING, FILLING, FILL_ABANDONED };
   requester_t: enum { MNT_IDLE, MNT_PRESENTED, MNT_WAITING };
@@ -67,6 +73,13 @@ type
     early: boolean;
     way: way_t;
     version: boolean;
+    age: operation_age_t;               -- cycles the pending access waited
+  end;
+
+  next_fill_t: record
+    valid: boolean;
+    id: id_t;
+    early: boolean;
   end;
 
   slot_record_t: record
@@ -119,7 +132,8 @@ var
   fill_queue: array [fill_count_t] of fill_t;   -- head is F1
   fill_count: fill_count_t;
   fill_stage2: fill_t;
-  bank_fill: bank_fill_t;
+  bank_fill: bank_fill_t;               -- fill unit
+  next_fill: next_fill_t;               -- parked fill
 
   inval_valid: boolean;                 -- registered invalidation, high in t+1
   inval_op: op_t;
@@ -160,6 +174,12 @@ procedure clear_bank_fill();
 begin
   undefine bank_fill;
   bank_fill.phase := BF_IDLE;
+end;
+
+procedure clear_next_fill();
+begin
+  undefine next_fill;
+  next_fill.valid := false;
 end;
 
 procedure clear_entry(var e: entry_t);
@@ -237,6 +257,7 @@ begin
   fill_count := 0;
   clear_fill(fill_stage2);
   clear_bank_fill();
+  clear_next_fill();
   clear_inval();
   clear_sweep();
 end;
@@ -399,6 +420,11 @@ var
   granted: boolean;
   needs_bank: boolean;
   bank_busy: boolean;
+  reserved: boolean;
+  bank_lookup: boolean;
+  fill_turn: boolean;
+  fill_wrote: boolean;
+  next_full: boolean;
   stage2_next: lookup_t;
   f2_leaves: boolean;
   drained: boolean;
@@ -549,10 +575,14 @@ begin
   else
 
     -- BANK OWNER
-    -- BIST and init own the bank, then the sweep, then the fill register,
-    -- then lookups.
+    -- BIST and init own the bank, then the sweep, then a reserved fill
+    -- operation, then lookups. The fill unit takes a cycle with none of them.
     bank_busy := phase = BIST | phase = BIST_INIT | phase = INIT
       | sweep = SWEEP_READ | sweep = SWEEP_WRITE;
+    reserved := (bank_fill.phase = BF_READ | bank_fill.phase = BF_WRITE)
+      & bank_fill.age = FILL_AGE_LIMIT;
+    next_full := next_fill.valid;
+    fill_wrote := false;
 
     -- RESPONSE REGISTER AND SLOT KEYS
     advance(response, stage4, inval_valid);
@@ -569,17 +599,22 @@ begin
     -- Level-1 results come from the bank, else from the upper array.
     clear_lookup(stage2_next);
     granted := false;
+    bank_lookup := false;
     if queue_count > 0 then
       head := queue[0];
       if inval_valid then
         kill(head);
       end;
       needs_bank := !head.killed & head.level = 1;
-      granted := !needs_bank
-        | !(bank_busy | bank_fill.phase = BF_READ | bank_fill.phase = BF_WRITE);
+      granted := !needs_bank | !(bank_busy | reserved);
+      bank_lookup := granted & needs_bank;
+      cover "reserved bank holds a lookup back"
+        needs_bank & !bank_busy & reserved;
       if granted then
         cover "lookup reads the row between a fill's read and write"
           needs_bank & bank_fill.phase = BF_MERGE;
+        cover "lookup reads the row while a fill's write waits"
+          needs_bank & bank_fill.phase = BF_WRITE;
         stage2_next := head;
         if !head.killed then
           if head.level = 1 & row_search(head.id) then
@@ -643,7 +678,7 @@ begin
     else
     end;
 
-    -- BANK FILL REGISTER
+    -- BANK FILL UNIT AND NEXT REGISTER
     -- Writes are gated in t+1 and the whole fill pipeline is flushed.
     if inval_valid then
       if bank_fill.phase != BF_IDLE then
@@ -651,19 +686,39 @@ begin
           bank_fill.early;
         cover "bank fill flushed before its write" bank_fill.phase = BF_WRITE;
       end;
+      if next_fill.valid then
+        assert "fill dropped from a walk begun after every invalidation"
+          next_fill.early;
+        cover "parked fill flushed" true;
+      end;
       clear_bank_fill();
+      clear_next_fill();
     else
+      -- The read and the write wait for a cycle in which no lookup is
+      -- granted to the bank. The assertion below shows that no fill is in
+      -- the bank while the sweep, init or BIST owns it, so only lookups
+      -- hold them back.
+      assert "fill unit uses the bank while another owner has it"
+        !(bank_busy & (bank_fill.phase = BF_READ | bank_fill.phase = BF_WRITE));
+      fill_turn := !bank_busy & !bank_lookup;
       switch bank_fill.phase
       case BF_READ:
-        if !bank_busy then
+        if fill_turn then
           bank_fill.version := row_version;
           bank_fill.phase := BF_MERGE;
+          undefine bank_fill.age;
+        else
+          cover "fill read waits for a lookup" true;
+          assert "fill waits past its age limit"
+            bank_fill.age < FILL_AGE_LIMIT;
+          bank_fill.age := bank_fill.age + 1;
         end;
       case BF_MERGE:
         bank_fill.way := merge_way(bank_fill.id);
         bank_fill.phase := BF_WRITE;
+        bank_fill.age := 0;
       case BF_WRITE:
-        if !bank_busy then
+        if fill_turn then
           assert "fill from a walk begun before an invalidation is written"
             !bank_fill.early;
           assert "row changed between a fill's read and write"
@@ -673,8 +728,26 @@ begin
           row[bank_fill.way].removed := false;
           row_version := !row_version;
           clear_bank_fill();
+          fill_wrote := true;
+        else
+          cover "fill write waits for a lookup" true;
+          assert "fill waits past its age limit"
+            bank_fill.age < FILL_AGE_LIMIT;
+          bank_fill.age := bank_fill.age + 1;
         end;
       else
+      end;
+
+      -- A parked fill starts in the cycle of the write ahead of it and
+      -- reads at the earliest in the next cycle, so it merges into the
+      -- written row.
+      if next_fill.valid & bank_fill.phase = BF_IDLE then
+        cover "parked fill reads after the write" true;
+        bank_fill.phase := BF_READ;
+        bank_fill.id := next_fill.id;
+        bank_fill.early := next_fill.early;
+        bank_fill.age := 0;
+        clear_next_fill();
       end;
     end;
 
@@ -705,7 +778,7 @@ begin
         end;
       end;
 
-      -- F2: drop, write the upper array, or load the bank fill register
+      -- F2: drop, write the upper array, or load the bank
       f2_leaves := false;
       if fill_stage2.valid then
         if fill_stage2.stale then
@@ -718,13 +791,23 @@ begin
             !fill_stage2.early;
           write_upper(fill_stage2.id);
           f2_leaves := true;
-        elsif bank_fill.phase = BF_IDLE then
-          bank_fill.phase := BF_READ;
-          bank_fill.id := fill_stage2.id;
-          bank_fill.early := fill_stage2.early;
+        elsif !next_full then
+          if bank_fill.phase = BF_IDLE then
+            cover "fill loaded in the write cycle of another" fill_wrote;
+            bank_fill.phase := BF_READ;
+            bank_fill.id := fill_stage2.id;
+            bank_fill.early := fill_stage2.early;
+            bank_fill.age := 0;
+          else
+            cover "fill parks in the next register" true;
+            next_fill.valid := true;
+            next_fill.id := fill_stage2.id;
+            next_fill.early := fill_stage2.early;
+          end;
           f2_leaves := true;
         else
-          cover "fill waits for the bank fill register" true;
+          -- F2 holds while the next register is full. Two slots with one
+          -- fill a walk never get there at this size.
         end;
       end;
       if f2_leaves then
@@ -788,7 +871,7 @@ begin
     case DRAIN:
       drained := queue_count = 0 & !stage2.valid & !stage3.valid
         & !stage4.valid & !response.valid & fill_count = 0
-        & !fill_stage2.valid & bank_fill.phase = BF_IDLE
+        & !fill_stage2.valid & bank_fill.phase = BF_IDLE & !next_fill.valid
         & sweep = SWEEP_IDLE & !inval_valid;
       if drained then
         phase := BIST;
@@ -881,6 +964,9 @@ begin
     end;
     if bank_fill.phase != BF_IDLE then
       bank_fill.early := true;
+    end;
+    if next_fill.valid then
+      next_fill.early := true;
     end;
   end;
 

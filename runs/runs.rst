@@ -1,0 +1,22 @@
+Methone-PWC runs
+================
+
+Every run that decided something, in order. Slack is in ps at the SS corner in ``func`` unless a column says
+otherwise. Placement runs time with ideal clocks and wires estimated from placement, so their hold figures are only a
+first look. Area is the standard-cell area from the run's own report, macros excluded.
+
+=========  ===========  =========  ========  ===========  ========  =====  ==========  ==========================
+run        stage        WNS        TNS       hold (FF)    overflow  DRC    area um2    decided
+=========  ===========  =========  ========  ===========  ========  =====  ==========  ==========================
+synth1     synthesis    not run    not run   not run      n/a       n/a    8,621       ``UPPER_ENTRIES`` = 10
+synth2     synthesis    not run    not run   not run      n/a       n/a    7,978       size correction
+place1     placement    +0.5       0         not read     n/a       n/a    not read    fold keys at acceptance
+place3     placement    -2.5       -4.7      +8.4         n/a       n/a    21,721 (1)  late hint select
+place4     placement    +8.1       0         +9.0         n/a       n/a    21,791 (1)  trial netlist accepted
+=========  ===========  =========  ========  ===========  ========  =====  ==========  ==========================
+
+(1) Cells, taps and macros together, from the placement report.
+
+The records of the runs are ``synth.rst`` (runs ``synth1`` and ``synth2``) and ``place.rst`` (runs ``place1`` to
+``place4``). Run ``place2`` stopped in its placement stage on a script error and decided nothing. No run has reached
+the clock tree, routing or the decks yet.
