@@ -84,18 +84,20 @@ First review
      - serious
      - The maintenance inputs go only into the invalidation register. The upper clear, the kill and the replay compare
        run in t+1 from that register, inside the 611 ps output budget.
-     - placed timing of the replay outputs, run ``place1``
+     - placed timing of the replay outputs, runs ``place1`` to ``place4`` (the folds moved ahead of the register
+       after ``place1``; +9.6 ps in ``place4`` with ideal clocks)
    * - B3
      - The unit estimates added to 45,900 cells and left out about 10,800 SRAM hold buffers.
      - serious
      - The table was corrected. The macros' clock is planned about 80 ps early. The first synthesis sets
        ``UPPER_ENTRIES``.
-     - first synthesis, run ``synth1``
+     - runs ``synth1`` and ``synth2``: 70,528 cells at 16 entries, 65,641 at 10; the planned size is corrected to
+       about 72,000
    * - B4
      - The path budgets used optimistic cell figures.
      - minor
      - The specification carries the corrected figures (Budgets).
-     - placed timing, run ``place1``
+     - placed timing, runs ``place1`` to ``place4``
    * - B5
      - The IR estimate used the block average, while the macro row draws about 50% more.
      - minor
@@ -124,7 +126,7 @@ Second review
        13 cycles, while a walk that reads one descriptor takes about 25.
      - serious
      - 32 slots per walker (``walk[4:0]``, ``replay[31:0]``) with reduced keys. The workload's walk latency is specified.
-     - ``test=workload``
+     - ``test=workload``, which is still under the limit (see the runs table)
    * - S2
      - A fill queued behind another is accepted from a stale slot, the slot is reused, and the stale check later sees
        it fresh.
@@ -147,3 +149,86 @@ Second review
      - Every macro's chip enable is held low while ``scan_en`` is high, so patterns write a row in one capture and read
        it in the next.
      - not run yet (scan insertion and ATPG are later work)
+
+Review of the revised plan
+--------------------------
+
+The specification that came out of the second review, the protocol model and the first placements changed the plan
+(32 slots, synchronous reset assertion, fills in idle bank cycles with a second fill register, the late hint select,
+the BIST drain, the AHB reset window, ten upper entries, the revised workload). It was reviewed again from the
+requirements and the specification alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - The workload left the hot sets' bases open. With all four hot sets in one row group of the bank hash, each row
+       needs four hot entries in two ways and the workload falls to about 0.8 lookups per cycle. The fill rate was
+       stated as 0.15 bank fills per lookup, where cold fills evicting hot entries make it about 0.25.
+     - serious
+     - The specification requires hot sets in distinct row groups, says that the shared-group case is not claimed,
+       and states the fill rate as about a quarter per lookup.
+     - ``test=workload``
+   * - R2
+     - An AHB reset while the core side holds a hint access (during the clear after a core reset) could pair the held
+       access's acknowledge with the next transfer.
+     - serious
+     - The core side finishes an orphaned request without an acknowledge and takes the next request only after it,
+       with that request's own held words. Now stated in the interface.
+     - ``test=ahb`` resets an AHB side in each cycle of a hint write, but not while the core holds it through a clear;
+       that case has no test yet
+   * - R3
+     - Readies fall a cycle before reset, but an AHB data phase in flight needs an ERROR response that a reset slave
+       cannot give.
+     - serious
+     - The AHB response logic has no reset of its own and ends such a transfer with a two-cycle ERROR. Now stated.
+     - ``test=ahb`` (AHB reset in each of 14 cycles of a hint write)
+   * - R4
+     - BIST against a core reset, a BIST start during the post-reset init, and AHB hint accesses during BIST were not
+       specified.
+     - serious
+     - Now stated: a core reset stops BIST with no result, a held start is not a new start, the init after BIST
+       gives the replay and ``mnt_done`` that a reset owes, and hint accesses wait.
+     - ``test=resets`` (core reset in each of four cycles after the start update); the start during init has no test
+   * - R5
+     - The reset windows were given against the internal reset, which a bench cannot see.
+     - minor
+     - The interface counts them from the first edge that samples the reset pin.
+     - ``test=resets``
+   * - R6
+     - With registered readies, ``fill_ready`` and ``mnt_ready`` looked high in t+1.
+     - minor
+     - Both are low from t+1 (the RTL gates ``fill_ready`` with the registered invalidation and loads ``mnt_ready``
+       low on acceptance). Now stated.
+     - ``test=inval`` (ready checks in t+1 to t+130)
+   * - R7
+     - Which way wins when both ways of a row hit was not specified.
+     - minor
+     - Way 0 wins. Now stated.
+     - not tested
+   * - R8
+     - Fill write timing was given only at internal cycles.
+     - minor
+     - The interface gives the window at the ports, with the order free inside it.
+     - ``test=fills``, reference model windows
+   * - R9
+     - The resets table said every AHB access gets ERROR through the init, the interface that registers answer.
+     - minor
+     - ERROR only while the core logic is in reset.
+     - ``test=ahb``
+   * - R10
+     - The units table did not add up.
+     - minor
+     - A row for the top level's 197 cells.
+     - run ``place4``
+   * - R11
+     - ``tdo`` launches on the falling edge, so its inside budget is half a period less the outside budget.
+     - minor
+     - The budgets table gives 5,400 ps.
+     - placed timing in ``shift`` and ``func``

@@ -95,6 +95,13 @@ Lookups and responses
   miss. A level-0 lookup returns the level-0 entry or a miss. The hit rule is in the specification (Pointer levels and
   entries).
 - A parity error in a searched entry reads as a miss for that entry and increments ``PARITY_ERRORS``.
+- When both ways of a bank row hit a lookup (a private and a shared entry of one region), way 0 wins. In the upper
+  array the lower entry index wins.
+- A level-0 fill accepted in cycle a is written at the end of a+2, and lookups accepted from a+2 on see it. A bank
+  fill accepted in cycle a is written at the end of a+5 at the earliest. A lookup accepted up to a+3 sees the old row.
+  With no other fill waiting for that bank, no AHB access to the hint store and no invalidation, the write comes by
+  the end of a+14 and later lookups see the new row. Between those cycles the order of the lookup and the fill is
+  free. An AHB access to the hint store adds one cycle.
 
 Walker rules
 ------------
@@ -124,7 +131,8 @@ lookup accepted in or before t, response after t   a miss (``rsp_hit`` 0), and i
 lookup accepted in or after t+1                    never sees a matching entry
 fill written by the end of t                       removed by the sweep if it matches
 fill accepted in or before t, not yet written      dropped
-fill offered from t+1                              waits, ``fill_ready`` is low until the sweep ends
+fill offered from t+1                              waits, ``fill_ready`` is low from t+1 until the sweep ends
+second invalidation offered in t+1                 waits, ``mnt_ready`` is low from t+1
 fill from a slot stale when accepted               dropped, however long it waited
 replay bits                                        high in t+1 for every slot whose used pointer may match
 fill offered and bank lookups after the sweep      resume in t+129
@@ -191,7 +199,9 @@ access waits (``ahb_hreadyout`` low) while the hint store is being cleared after
 other registers answer at once, so that STATUS shows the init. Unmapped addresses read as zero and ignore writes. A hint
 access takes 8 to 9 ``ahb_clk`` cycles and a register access 7 to 8, because each crosses into the core domain and back.
 
-The AHB slave leaves its reset three ``ahb_clk`` cycles after ``ahb_rst_n`` rises (two synchronizer stages and the
+The AHB slave's response logic has no reset of its own, so a transfer that is in its data phase when a reset of either
+side acts still ends with a proper two-cycle ERROR. The AHB slave leaves its reset three ``ahb_clk`` cycles after
+``ahb_rst_n`` rises (two synchronizer stages and the
 stage that lowers the readies). A transfer whose address phase falls in the reset or in those three cycles gets ERROR,
 and the first transfer after them completes normally. ``ahb_hreadyout`` is high while the slave is idle, in reset too.
 
@@ -210,7 +220,10 @@ acknowledge raised, AHB side has not seen it   OKAY if the acknowledge arrives  
 acknowledge falling                            already OKAY                        already OKAY
 =============================================  ==================================  ==================================
 
-The core side takes no new request for 15 core cycles after its reset ends. Without that window a write that the master
+If the AHB side is reset while the core side holds a request, for example a hint access waiting for the clear after
+a core reset, the core side finishes that request without an acknowledge and takes no new request until it has. The
+next transfer's request is then taken with its own held words. The core side takes no new request for 15 core cycles
+after its reset ends. Without that window a write that the master
 was told had failed could land after the init clear of a short core reset. A new request always waits until the core
 side has finished the previous one, so a response is never paired with the wrong request.
 
@@ -229,19 +242,34 @@ TAP
 The TAP follows IEEE 1149.1 with a 4-bit instruction register, reset to IDCODE. ``tdo`` is driven on the falling edge
 of ``tck``.
 
-===========  ======  =========  ===================================================================================
-instruction  code    DR length  data register
-===========  ======  =========  ===================================================================================
-IDCODE       0x1     32         0x0B5C1001
-MBIST_CTRL   0x8     2          bit 0 start, bit 1 abort (levels held in ``tck``; a run starts on start's rise)
-MBIST_STATUS 0x9     28         bits 8:0 fail per macro (0 to 7 banks, 8 hint), 9 pass, 10 done, 11 running,
-                                27:12 core cycles of the last run
-BYPASS       0xF     1          every other code selects BYPASS too
-===========  ======  =========  ===================================================================================
+============  ======  =========  ===================================================================================
+instruction   code    DR length  data register
+============  ======  =========  ===================================================================================
+IDCODE        0x1     32         0x0B5C1001
+MBIST_CTRL    0x8     2          bit 0 start, bit 1 abort (levels held in ``tck``; a run starts on start's rise)
+MBIST_STATUS  0x9     28         bits 8:0 fail per macro (0 to 7 banks, 8 hint), 9 pass, 10 done, 11 running,
+                                 27:12 core cycles of the last run with the BIST mux selected
+BYPASS        0xF     1          every other code selects BYPASS too
+============  ======  =========  ===================================================================================
 
 Resets
 ------
 
 Each reset's minimum length and effect are in the specification (Resets). No port accepts a transfer while the logic
-behind it is in reset. After ``core_rst_n`` is released the walker, fill and maintenance readies stay low through the
-init (about 260 cycles), then the all-ones replay pulse comes, and the readies rise in the next cycle.
+behind it is in reset. Counting from the first ``core_clk`` edge that samples ``core_rst_n`` low as edge 0, a ready may
+still be high up to edge 2, and a transfer accepted at edges 0 to 2 is lost, which the all-ones replay covers.
+Responses, replay bits and ``mnt_done`` may still pulse up to edge 3. The AHB side counts the same way in ``ahb_clk``.
+
+MBIST against resets and traffic:
+
+- A core reset stops a running BIST. ``done`` stays low and ``running`` falls, so the status shows no result. A start
+  level that is still held high is not a new start. Software writes start 0 and then 1 to run again.
+- A BIST started during the init that follows a core reset takes the macros once the init's row writes are done. The
+  init runs again after BIST, and the all-ones replay and the ``mnt_done`` that the reset owes come at its end.
+- An AHB hint access during BIST waits until BIST and the clear that follows it end, about 5,400 core cycles. Register
+  accesses answer at once.
+- A reset of the TAP alone does not stop a running BIST.
+
+After ``core_rst_n`` is released the walker, fill and maintenance readies stay low through the init. The all-ones
+replay pulse and ``mnt_done`` come 262 cycles after the first edge that samples ``core_rst_n`` high, and the readies
+rise in the next cycle.

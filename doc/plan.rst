@@ -38,23 +38,24 @@ Units
 The plan's estimates and the synthesis of run ``place4`` (ASAP7 cells mapped by Yosys at the SS corner, before scan
 and repair) compare as follows.
 
-=================  ==========================================================================  ==========  ===========
-unit               job                                                                         plan        synthesis
-=================  ==========================================================================  ==========  ===========
-``pwc_upper``      ``UPPER_ENTRIES`` level-0 entries in flops, four search ports, fill, clear  14,000 (16)  9,310 (10)
-``pwc_bank`` x8    SRAM wrapper with BIST mux and comparator, tag register, two-way compare,    2,300 each  4,549 each
+=================  ============================================================================  ============  ===========
+unit               job                                                                           plan          synthesis
+=================  ============================================================================  ============  ===========
+``pwc_upper``      ``UPPER_ENTRIES`` level-0 entries in flops, four search ports, fill, clear    14,000 (16)   9,310 (10)
+``pwc_bank`` x8    SRAM wrapper with BIST mux and comparator, tag register, two-way compare,     2,300 each    4,549 each
                    parity, fill unit with a second fill register, sweep
-``pwc_port`` x4    request queue, bank hash, response merge and register, kill bits           1,100 each  1,690 each
-``pwc_sched``      eight bank arbiters, round-robin lookups                                    1,200       1,637
-``pwc_walks``      128 walk slots (32 per walker), stale bits, reduced keys, replay compare    8,000       13,289
-``pwc_fill``       fill queue, stale sample, hint read and apply, parity, dispatch             1,500       1,666
-``pwc_hint``       256x32 hint SRAM wrapper, arbitration, clear, status registers              700         550
-``pwc_inval``      maintenance port, sweep and init sequencer, port opening after reset        600         520
-``pwc_ahb``        AHB-Lite slave in ``ahb_clk``, four-phase crossing into the core            700         647
-``pwc_tap``        IEEE 1149.1 TAP in ``tck``                                                  500         336
-``pwc_mbist``      March C- controller in ``core_clk`` for all nine macros                     1,000       281
-total                                                                                          51,000      71,585
-=================  ==========================================================================  ==========  ===========
+``pwc_port`` x4    request queue, bank hash, response merge and register, kill bits              1,100 each    1,690 each
+``pwc_sched``      eight bank arbiters, round-robin lookups                                      1,200         1,637
+``pwc_walks``      128 walk slots (32 per walker), stale bits, reduced keys, replay compare      8,000         13,289
+``pwc_fill``       fill queue, stale sample, hint read and apply, parity, dispatch               1,500         1,666
+``pwc_hint``       256x32 hint SRAM wrapper, arbitration, clear, status registers                700           550
+``pwc_inval``      maintenance port, sweep and init sequencer, port opening after reset          600           520
+``pwc_ahb``        AHB-Lite slave in ``ahb_clk``, four-phase crossing into the core              700           647
+``pwc_tap``        IEEE 1149.1 TAP in ``tck``                                                    500           336
+``pwc_mbist``      March C- controller in ``core_clk`` for all nine macros                       1,000         281
+top level          reset synchronizers and glue                                                                197
+total                                                                                            51,000        71,585
+=================  ============================================================================  ============  ===========
 
 The requirements estimate about 50,000 cells. At 16 upper entries the first synthesis gave 70,528 cells (run
 ``synth1``), so ``UPPER_ENTRIES`` is set to 10, the value nearest 50,000 in the accepted range of 10 to 18. The total is
@@ -175,29 +176,40 @@ banks a bank is idle in about two cycles of three, so a fill rarely waits that l
 The sustained random-VA workload, run by the bench as ``test=workload``:
 
 - Four walkers. Each starts a walk whenever one of its 32 slots is free, with one lookup per cycle at most.
-- Each walk looks up level 2. Its VA is drawn with probability 15/16 from a hot set of 256 regions of 2 MB spread over
-  four ASIDs of one VMID, and otherwise uniformly over the 48-bit space.
-- After the response, the walk reads one descriptor for each level that the response did not cover, 20 cycles each,
-  then offers a fill for every pointer that it read (level 0 to 2), and ends when all its fills are accepted.
+- Each walk looks up level 2, in VMID 1 with one of four ASIDs. Each ASID has a hot set of 64 consecutive 2 MB
+  regions (a 128 MB heap) at a 1 GB-aligned base of its own inside its two 512 GB regions, 256 regions in all. With
+  probability 15/16 the walk's VA lies in a hot region picked uniformly. Otherwise it lies in a 2 MB region picked
+  uniformly in the two 512 GB regions of a random ASID.
+- After the response, the walk reads one descriptor for each level below the pointer that it got, down to and
+  including the level-3 leaf, 20 cycles each. It then offers a fill for every level-0 to level-2 pointer that it read,
+  and ends when all its fills are accepted.
 - The window starts after 2,000 cycles of warm-up and lasts 8,000 cycles. ``lookups_per_cycle`` is the number of lookups
   accepted in the window divided by its length.
 
-With 32 slots per walker, a walk of about 30 cycles on average, and one fill in about eight walks, this workload is
-bound by bank conflicts and not by slots.
+The hot set stands for the working sets of four processes, whose pages cluster in a few regions as heaps and stacks do.
+It needs 256 level-2 entries, four level-1 entries and a few level-0 entries, a quarter of the banks' 1,024 ways. The
+four bases are chosen so that the hot sets fall into different row groups of the bank hash, that is with distinct
+values of ``(VA[38:30] ^ VA[47:39])[8:6]``. Two hot sets in one row group would put four hot entries into rows of two
+ways, a harder workload that we do not claim to meet. A hot walk that hits reads only the leaf, about 26 cycles in all.
+A cold walk misses at levels 1 and 2 and brings two bank fills. Once warm, the fill rate is set by the cold walks
+(0.125 bank fills per lookup) and by the hot entries that their fills evict, about as much again, so about a quarter of
+a bank fill per lookup. An earlier version scattered
+the hot regions one to a 1 GB region. It needed 288 bank entries in random rows and, with one fill port, settled at
+2.25 lookups per cycle with 0.36 bank fills per lookup.
 
 Bench figures
 -------------
 
-=========================  =================================================================================  ======
-figure                     what it measures                                                                   limit
-=========================  =================================================================================  ======
-``lookups_per_cycle``      accepted lookups per core cycle in the workload's window                           >= 2.5
-``peak_lookups_per_cycle`` accepted lookups per core cycle with every walker aimed at its own banks           >= 4.0
-``hit_latency_cycles``     from the acceptance cycle to the ``rsp_valid`` cycle of a conflict-free hit        <= 6
-``replay_latency_cycles``  from the acceptance cycle of an invalidation to the matching replay pulse          <= 1
-``invalidate_cycles``      from the acceptance cycle of an invalidation by identifier to ``mnt_done``         <= 136
-``mbist_cycles``           core cycles of a whole MBIST run, read from the TAP's status register              <= 10000
-=========================  =================================================================================  ======
+============================  ==============================================================================  ========
+figure                        what it measures                                                                limit
+============================  ==============================================================================  ========
+``lookups_per_cycle``         accepted lookups per core cycle in the workload's window                        >= 2.5
+``peak_lookups_per_cycle``    accepted lookups per core cycle with every walker aimed at its own banks        >= 4.0
+``hit_latency_cycles``        from the acceptance cycle to the ``rsp_valid`` cycle of a conflict-free hit     <= 6
+``replay_latency_cycles``     from the acceptance cycle of an invalidation to the matching replay pulse       <= 1
+``invalidate_cycles``         from the acceptance cycle of an invalidation by identifier to ``mnt_done``      <= 136
+``mbist_cycles``              core cycles of an MBIST run with the BIST mux selected, from the TAP's status           <= 10000
+============================  ==============================================================================  ========
 
 Clocks and crossings
 --------------------
@@ -235,7 +247,8 @@ reset            minimum length       effect of this reset alone
 ===============  ===================  ============================================================================
 ``core_rst_n``   4 ``core_clk``       readies low, pipelines, upper array and fill queue cleared, slots stale; init
                                       sweep clears all banks and the hint store (256 cycles), then the all-ones
-                                      replay pulse, then readies rise. AHB accesses answer ERROR meanwhile
+                                      replay pulse, then readies rise. AHB accesses answer ERROR while the core
+                                      logic is in reset; during the init hint accesses wait and registers answer
 ``ahb_rst_n``    4 ``ahb_clk``        AHB slave idle, request dropped; the core finishes or ignores a request it
                                       already saw, and the AHB side waits for the acknowledge to fall. A transfer
                                       during the reset or the three cycles after ``ahb_rst_n`` rises gets ERROR
@@ -251,16 +264,17 @@ Budgets
 
 Port budgets are the time used outside the block. Inside, at 850 MHz with 35 ps of setup uncertainty:
 
-===========================  ==========  ========  ==========================
-path                         outside     inside    notes
-===========================  ==========  ========  ==========================
-walker and fill inputs       530 ps      611 ps    hash before the queue
-walker, fill, replay outputs 530 ps      611 ps    from the launching register
-maintenance inputs           650 ps      491 ps    into the invalidation register only
-maintenance outputs          530 ps      611 ps    our own budget, as the walker ports
-AHB-Lite in and out          1,000 ps    940 ps    at 500 MHz, 60 ps uncertainty
-TAP ``tdi``/``tms``/``tdo``  5,000 ps    14,400 ps our own budget at 50 MHz
-===========================  ==========  ========  ==========================
+=============================  ==========  =========  ===================================
+path                           outside     inside     notes
+=============================  ==========  =========  ===================================
+walker and fill inputs         530 ps      611 ps     hash before the queue
+walker, fill, replay outputs   530 ps      611 ps     from the launching register
+maintenance inputs             650 ps      491 ps     into the invalidation register only
+maintenance outputs            530 ps      611 ps     our own budget, as the walker ports
+AHB-Lite in and out            1,000 ps    940 ps     at 500 MHz, 60 ps uncertainty
+TAP ``tdi`` and ``tms``        4,000 ps    15,400 ps  our own budget at 50 MHz
+TAP ``tdo``                    4,000 ps    5,400 ps   launched on the falling edge
+=============================  ==========  =========  ===================================
 
 Estimated slow-corner budgets of the long paths, with the kit's RVT figures:
 

@@ -233,7 +233,7 @@ module pwc_mbist (
     always @(posedge clk) begin
         if (trigger)
             cycles <= 16'd0;
-        else if (bist_hold)
+        else if (bist_mode)
             cycles <= cycles + 16'd1;
         if (phase == PHASE_FINISH) begin
             fail <= bist_fail;
