@@ -7,7 +7,7 @@ SIGNOFF_CHECKS ?= lock,design,bench,mutants
 all: place reports
 
 # CI
-test: bench place check_floorplan early
+test: bench place check_floorplan check_scan early
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only $(SIGNOFF_CHECKS) --out build/signoff/bench

@@ -134,4 +134,7 @@ tapcell -distance $tap_distance \
 # PINS
 source flow/pins.tcl
 
+# SCAN FLOPS
+source flow/scan_swap.tcl
+
 write_db $build/floorplan.odb

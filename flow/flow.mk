@@ -4,7 +4,8 @@ FLOW_HOME ?= /opt/orfs/flow
 PYTHON_EXE ?= python3
 export FLOW_HOME
 
-PWC_BUILD := build/pwc
+BUILD_DIR ?= build/pwc
+PWC_BUILD := $(BUILD_DIR)
 PWC_RTL = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON) 2>/dev/null)
 PWC_SDC := $(wildcard constraints/*.sdc)
 PWC_SETTINGS := flow/settings.tcl flow/platform.tcl
@@ -15,7 +16,7 @@ PWC_CONSTRAINT_REPORTS := $(foreach mode,$(PWC_MODES),$(PWC_BUILD)/reports/const
 OPENROAD := openroad -no_init -no_splash -exit
 PWC_ENV := BUILD_DIR=$(PWC_BUILD) THREADS=$(THREADS)
 
-.PHONY: synth constraints floorplan power_grid global_place place reports check_floorplan
+.PHONY: synth constraints floorplan power_grid global_place place reports check_floorplan check_scan
 
 synth: $(PWC_BUILD)/synth.v
 constraints: $(PWC_CONSTRAINT_REPORTS)
@@ -37,7 +38,8 @@ $(PWC_BUILD)/reports/constraints_%.txt: $(PWC_BUILD)/synth.v $(PWC_SDC) flow/con
 	  || (tail -20 $(PWC_BUILD)/logs/constraints_$*.log; exit 1)
 
 # FLOORPLAN
-$(PWC_BUILD)/floorplan.odb: $(PWC_BUILD)/synth.v $(PWC_CONSTRAINT_REPORTS) flow/floorplan.tcl flow/pins.tcl $(PWC_SETTINGS)
+$(PWC_BUILD)/floorplan.odb: $(PWC_BUILD)/synth.v $(PWC_CONSTRAINT_REPORTS) flow/floorplan.tcl flow/pins.tcl flow/scan_swap.tcl \
+  $(PWC_SETTINGS)
 	$(PWC_ENV) $(OPENROAD) flow/floorplan.tcl > $(PWC_BUILD)/logs/floorplan.log 2>&1 \
 	  || (tail -20 $(PWC_BUILD)/logs/floorplan.log; exit 1)
 
@@ -47,7 +49,8 @@ $(PWC_BUILD)/grid.odb: $(PWC_BUILD)/floorplan.odb flow/power_grid.tcl $(PWC_SETT
 	  || (tail -20 $(PWC_BUILD)/logs/power_grid.log; exit 1)
 
 # PLACEMENT
-$(PWC_BUILD)/global_place.odb: $(PWC_BUILD)/grid.odb flow/global_place.tcl flow/pins.tcl $(PWC_SETTINGS)
+$(PWC_BUILD)/global_place.odb: $(PWC_BUILD)/grid.odb flow/global_place.tcl flow/pins.tcl flow/scan_stitch.tcl \
+  $(PWC_SETTINGS)
 	$(PWC_ENV) $(OPENROAD) flow/global_place.tcl > $(PWC_BUILD)/logs/global_place.log 2>&1 \
 	  || (tail -20 $(PWC_BUILD)/logs/global_place.log; exit 1)
 
@@ -70,3 +73,111 @@ $(PWC_BUILD)/reports/layout.png: $(PWC_BUILD)/placed.odb flow/layout_image.py
 
 check_floorplan: $(PWC_BUILD)/placed.odb
 	$(PWC_ENV) DATABASE=$(PWC_BUILD)/placed.odb $(OPENROAD) flow/check_floorplan.tcl
+
+check_scan: $(PWC_BUILD)/placed.odb
+	$(PWC_ENV) DATABASE=$(PWC_BUILD)/placed.odb $(OPENROAD) flow/check_scan.tcl
+
+# CLOCK TREE, ROUTING AND FINISH
+# Each stage starts from the database of the one before it. To run them on a
+# copy of a placed database elsewhere, give BUILD_DIR and make's -o with that
+# placed.odb, so that placement is not run again there.
+PWC_CORNERS := SS FF
+PWC_VIEW_CORNERS := SS TT FF
+PWC_PLATFORM := $(FLOW_HOME)/platforms/asap7
+PWC_STAGE_TIMING = $(foreach mode,$(PWC_MODES),$(foreach corner,$(PWC_CORNERS),$(PWC_BUILD)/reports/$(1)_timing_$(mode)_$(corner).txt))
+PWC_STAGE_CLOCKS = $(foreach corner,$(PWC_CORNERS),$(PWC_BUILD)/reports/$(1)_clocks_$(corner).txt)
+PWC_HANDOFF := $(PWC_BUILD)/handoff
+PWC_HANDOFF_VIEWS := $(PWC_HANDOFF)/pwc.gds $(PWC_HANDOFF)/pwc.lef $(PWC_HANDOFF)/pwc.v $(PWC_HANDOFF)/pwc.spef \
+  $(foreach corner,$(PWC_VIEW_CORNERS),$(PWC_HANDOFF)/pwc_$(corner).lib) \
+  $(foreach mode,$(PWC_MODES),$(PWC_HANDOFF)/pwc_$(mode).sdc)
+PWC_GDS := $(wildcard $(PWC_PLATFORM)/gds/asap7sc7p5t_28_[LR]_*.gds $(PWC_PLATFORM)/gds/asap7sc7p5t_28_SL_*.gds \
+  $(PWC_PLATFORM)/gds/fakeram*.gds)
+PWC_LEFS := $(PWC_PLATFORM)/lef/asap7_tech_1x_201209.lef $(wildcard $(PWC_PLATFORM)/lef/asap7sc7p5t_28_[LR]_1x_*.lef \
+  $(PWC_PLATFORM)/lef/asap7sc7p5t_28_SL_1x_*.lef) $(PWC_PLATFORM)/lef/fakeram7_64x256.lef $(PWC_PLATFORM)/lef/fakeram7_256x32.lef
+
+.PHONY: cts route finish handoff
+
+cts: $(PWC_BUILD)/cts.odb $(PWC_BUILD)/reports/cts_timing.txt $(call PWC_STAGE_CLOCKS,cts)
+route: $(PWC_BUILD)/route.odb
+finish: $(PWC_BUILD)/final.gds $(PWC_BUILD)/reports/final_timing.txt $(call PWC_STAGE_CLOCKS,final)
+handoff: $(PWC_HANDOFF_VIEWS)
+
+# The tree and the functional repair, then the hold repair of shift mode
+$(PWC_BUILD)/cts.odb: $(PWC_BUILD)/placed.odb flow/cts.tcl flow/hold.tcl $(PWC_SDC) $(PWC_SETTINGS)
+	$(PWC_ENV) $(OPENROAD) flow/cts.tcl > $(PWC_BUILD)/logs/cts.log 2>&1 \
+	  || (tail -20 $(PWC_BUILD)/logs/cts.log; exit 1)
+	$(PWC_ENV) STAGE=cts MODE=shift $(OPENROAD) flow/hold.tcl > $(PWC_BUILD)/logs/cts_hold_shift.log 2>&1 \
+	  || (tail -20 $(PWC_BUILD)/logs/cts_hold_shift.log; exit 1)
+
+$(PWC_BUILD)/route.odb: $(PWC_BUILD)/cts.odb flow/route.tcl $(PWC_SDC) $(PWC_SETTINGS)
+	$(PWC_ENV) $(OPENROAD) flow/route.tcl > $(PWC_BUILD)/logs/route.log 2>&1 \
+	  || (tail -20 $(PWC_BUILD)/logs/route.log; exit 1)
+
+# The final database, DEF, netlist, parasitics, picture and congestion report
+$(PWC_BUILD)/final.odb: $(PWC_BUILD)/route.odb flow/finish.tcl $(PWC_SDC) $(PWC_SETTINGS)
+	$(PWC_ENV) QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/finish.tcl > $(PWC_BUILD)/logs/finish.log 2>&1 \
+	  || (tail -20 $(PWC_BUILD)/logs/finish.log; exit 1)
+
+# GDS
+# Streamed with KLayout as the platform does. The fakeram macros ship no
+# layout, so their cells stay empty in the merged GDS.
+$(PWC_BUILD)/klayout.lyt: $(PWC_PLATFORM)/KLayout/asap7.lyt
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	  --lef-files $(PWC_LEFS) --reference-dir $(PWC_BUILD)
+
+$(PWC_BUILD)/final.gds: $(PWC_BUILD)/final.odb $(PWC_BUILD)/klayout.lyt
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=pwc -rd in_def=$(PWC_BUILD)/final.def \
+	  -rd in_files="$(PWC_GDS)" -rd seal_file="" -rd out_file=$@ -rd tech_file=$(PWC_BUILD)/klayout.lyt \
+	  -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > $(PWC_BUILD)/logs/gds.log 2>&1 \
+	  || (tail -20 $(PWC_BUILD)/logs/gds.log; exit 1)
+
+# STAGE REPORTS
+# One session for each mode and corner after the tree and after routing, and
+# the clock tree's latency and skew at each corner
+$(PWC_BUILD)/reports/cts_timing.txt: $(call PWC_STAGE_TIMING,cts)
+	head -qn 1 $^ > $@
+
+$(PWC_BUILD)/reports/final_timing.txt: $(call PWC_STAGE_TIMING,final)
+	head -qn 1 $^ > $@
+
+$(PWC_BUILD)/reports/cts_timing_%.txt: $(PWC_BUILD)/cts.odb flow/report.tcl $(PWC_SDC) $(PWC_SETTINGS)
+	$(PWC_ENV) STAGE=cts MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) $(OPENROAD) flow/report.tcl \
+	  > $(PWC_BUILD)/logs/report_cts_$*.log 2>&1 || (tail -20 $(PWC_BUILD)/logs/report_cts_$*.log; exit 1)
+
+$(PWC_BUILD)/reports/final_timing_%.txt: $(PWC_BUILD)/final.odb flow/report.tcl $(PWC_SDC) $(PWC_SETTINGS)
+	$(PWC_ENV) STAGE=final MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) $(OPENROAD) flow/report.tcl \
+	  > $(PWC_BUILD)/logs/report_final_$*.log 2>&1 || (tail -20 $(PWC_BUILD)/logs/report_final_$*.log; exit 1)
+
+$(PWC_BUILD)/reports/cts_clocks_%.txt: $(PWC_BUILD)/cts.odb flow/clock_report.tcl $(PWC_SDC) $(PWC_SETTINGS)
+	$(PWC_ENV) STAGE=cts CORNER=$* $(OPENROAD) flow/clock_report.tcl > $(PWC_BUILD)/logs/clock_report_cts_$*.log 2>&1 \
+	  || (tail -20 $(PWC_BUILD)/logs/clock_report_cts_$*.log; exit 1)
+
+$(PWC_BUILD)/reports/final_clocks_%.txt: $(PWC_BUILD)/final.odb flow/clock_report.tcl $(PWC_SDC) $(PWC_SETTINGS)
+	$(PWC_ENV) STAGE=final CORNER=$* $(OPENROAD) flow/clock_report.tcl > $(PWC_BUILD)/logs/clock_report_final_$*.log 2>&1 \
+	  || (tail -20 $(PWC_BUILD)/logs/clock_report_final_$*.log; exit 1)
+
+# HAND-OFF VIEWS
+# Each timing model and each constraint file is written in a session of its
+# own, so that one corner's or mode's figures cannot leak into another's.
+$(PWC_HANDOFF)/pwc.gds: $(PWC_BUILD)/final.gds
+	mkdir -p $(PWC_HANDOFF)
+	cp $< $@
+
+$(PWC_HANDOFF)/pwc.v $(PWC_HANDOFF)/pwc.spef: $(PWC_HANDOFF)/pwc.%: $(PWC_BUILD)/final.odb
+	mkdir -p $(PWC_HANDOFF)
+	cp $(PWC_BUILD)/final.$* $@
+
+$(PWC_HANDOFF)/pwc.lef: $(PWC_BUILD)/final.odb flow/views.tcl $(PWC_SETTINGS)
+	mkdir -p $(PWC_HANDOFF)
+	$(PWC_ENV) VIEW=abstract $(OPENROAD) flow/views.tcl > $(PWC_BUILD)/logs/view_abstract.log 2>&1 \
+	  || (tail -20 $(PWC_BUILD)/logs/view_abstract.log; exit 1)
+
+$(PWC_HANDOFF)/pwc_%.lib: $(PWC_BUILD)/final.odb flow/views.tcl $(PWC_SDC) $(PWC_SETTINGS)
+	mkdir -p $(PWC_HANDOFF)
+	$(PWC_ENV) VIEW=timing CORNER=$* $(OPENROAD) flow/views.tcl > $(PWC_BUILD)/logs/view_timing_$*.log 2>&1 \
+	  || (tail -20 $(PWC_BUILD)/logs/view_timing_$*.log; exit 1)
+
+$(PWC_HANDOFF)/pwc_%.sdc: $(PWC_BUILD)/final.odb flow/views.tcl $(PWC_SDC) $(PWC_SETTINGS)
+	mkdir -p $(PWC_HANDOFF)
+	$(PWC_ENV) VIEW=constraints MODE=$* $(OPENROAD) flow/views.tcl > $(PWC_BUILD)/logs/view_constraints_$*.log 2>&1 \
+	  || (tail -20 $(PWC_BUILD)/logs/view_constraints_$*.log; exit 1)

@@ -38,6 +38,10 @@ set_placement_padding -instances $upper_cells -left $upper_padding -right $upper
 global_placement -skip_io -density $place_density
 source flow/pins.tcl
 global_placement -timing_driven -routability_driven -density $place_density
+
+# SCAN CHAINS
+source flow/scan_stitch.tcl
+
 estimate_parasitics -placement
 
 # CONSTRAINT CHECK

@@ -18,7 +18,7 @@ foreach macro $design_macros {
 }
 
 # Liberty by corner, in the order of the threshold flavours
-foreach corner {SS FF} {
+foreach corner {SS TT FF} {
   set cell_libs($corner) {}
   foreach flavour $vt_flavours {
     set vt [dict get $vt_names $flavour]

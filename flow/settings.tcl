@@ -56,3 +56,38 @@ set place_density 0.62
 set upper_padding 1
 set tie_separation 2.0
 set setup_margin 0
+
+# CLOCK TREE
+# BUFx12f leaves and BUFx24 branches, timed on M5 wire. The macros get a
+# spine of their own after the tree is built, hung where the tree leads the
+# registers that feed them by the plan's 80 ps. Clock gates, early macros and
+# the roots of ahb_clk and tck get delay buffers until they meet their
+# arrival.
+set clock_wire_layer M5
+set clock_root_buffer BUFx24
+set clock_buffers {BUFx12f}
+set clock_cluster_size 16
+set clock_cluster_diameter 30
+set clock_delay_buffer BUFx4f
+set gate_balance_tolerance 10
+set gate_delay_limit 3
+set macro_spine_buffer BUFx12f
+set macro_clock_lead 80
+set macro_clock_tolerance 10
+set macro_tap_weight 0.2
+set macro_delay_limit 8
+set clock_balance_tolerance 10
+set clock_delay_limit 40
+set clock_setup_margin 10
+set clock_hold_margin 15
+
+# ROUTING
+# Clock nets stay on M4 and up, where the tree's wire was estimated. The
+# router's first layer is M2, since M1 carries the rails.
+set clock_layer_min M4
+set routing_adjustment 0.25
+set global_route_iterations 30
+set route_setup_margin 5
+set route_hold_margin 10
+set antenna_iterations 5
+set fill_masters {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10}

@@ -83,3 +83,15 @@ model = ["tb/fakeram7_256x32.v"]
 [power]
 mode = "func"
 workload = "test=workload"
+
+# scan flops, chains and lockup latches come in at floorplan and placement
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in at the floorplan and stitched into chains with lockup latches after global placement, and functional mode holds both test inputs low"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup*"]
+reason = "lockup latches where a scan chain passes between core_clk and ahb_clk, each open while the clock of the domain it leaves is low"

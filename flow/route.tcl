@@ -1,0 +1,142 @@
+source flow/settings.tcl
+source flow/platform.tcl
+set build $::env(BUILD_DIR)
+set_thread_count $::env(THREADS)
+suppress_message STA 1212
+
+# READ
+# Both corners in one session for the repair on global routes, as in the
+# clock tree stage
+define_corners SS FF
+foreach corner {SS FF} {
+  foreach lib [concat $cell_libs($corner) $macro_libs] {
+    read_liberty -corner $corner $lib
+  }
+}
+read_db $build/cts.odb
+source $platform_dir/setRC.tcl
+set ::clock_tree_built 1
+foreach file $sdc_files(func) {
+  read_sdc $file
+}
+set_propagated_clock [all_clocks]
+set_dont_use $dont_use_cells
+set_routing_layers -signal $routing_layer_min-$routing_layer_max -clock $clock_layer_min-$routing_layer_max
+set_global_routing_layer_adjustment $routing_layer_min-$routing_layer_max $routing_adjustment
+
+# Runs the global router and stops on any overflow that it leaves, read from
+# its final congestion table, or where it prints none, from its congestion
+# report, which lists every congested tile. The table is kept for the report.
+proc checked_global_route {log_file congestion_file args} {
+  file delete $congestion_file
+  utl::teeStringBegin
+  set failed [catch {global_route -congestion_report_file $congestion_file {*}$args} message]
+  set log [utl::teeStringEnd]
+  set file [open $log_file w]
+  puts $file $log
+  close $file
+  if {$failed} {
+    error "global routing failed: $message"
+  }
+  if {[regexp {\n\s*Total\s+(\d+)\s+(\d+)\s+[-\d.]+%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)} $log -> resource demand \
+          horizontal vertical overflow]} {
+    if {$overflow > 0} {
+      error "global routing leaves an overflow of $overflow"
+    }
+    return [list $resource $demand]
+  }
+  if {[file exists $congestion_file] && [file size $congestion_file] > 0} {
+    error "global routing leaves congestion, listed in $congestion_file"
+  }
+  return {}
+}
+
+# GLOBAL ROUTE
+set table [checked_global_route $build/reports/congestion.txt $build/reports/congestion.rpt \
+  -congestion_iterations $global_route_iterations -verbose]
+if {[llength $table] != 2} {
+  error "no congestion table in the global router's output"
+}
+lassign $table resource demand
+estimate_parasitics -global_routing
+
+# REPAIR ON GLOBAL ROUTES
+# As after the tree, the test inputs are freed for the electrical and hold
+# repair. The cells that repair moves or adds are routed again incrementally.
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+repair_timing -setup -setup_margin $route_setup_margin
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_timing -hold -hold_margin $route_hold_margin
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+
+global_route -start_incremental
+set_placement_padding -instances [get_cells *u_upper*] -left $upper_padding -right $upper_padding
+detailed_placement
+check_placement -verbose
+checked_global_route $build/reports/congestion_incremental.txt $build/reports/congestion_incremental.rpt \
+  -end_incremental
+global_connect
+estimate_parasitics -global_routing
+set global_setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set global_hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+
+# ANTENNAS ON GLOBAL ROUTES
+repair_antennas -iterations $antenna_iterations
+check_placement -verbose
+
+# DETAILED ROUTE
+# Antenna repair after routing costs another detailed route each round.
+set route_arguments [list -output_drc $build/reports/route_drc.rpt -output_maze $build/logs/route_maze.log \
+  -bottom_routing_layer $routing_layer_min -top_routing_layer $routing_layer_max -verbose 1]
+detailed_route {*}$route_arguments
+for {set round 0} {$round < $antenna_iterations && [check_antennas] > 0} {incr round} {
+  repair_antennas
+  detailed_route {*}$route_arguments
+}
+check_antennas -report_file $build/reports/antennas.txt
+if {![design_is_routed]} {
+  error "the design has unrouted nets"
+}
+
+# FILL
+set fill {}
+foreach master $fill_masters {
+  lappend fill $master$cell_suffix
+}
+filler_placement $fill
+check_placement -verbose
+global_connect
+
+# RESULT
+# Router violations are counted from its report; utilization counts cells,
+# taps and macros over the core, without fill.
+set violations 0
+set file [open $build/reports/route_drc.rpt]
+foreach line [split [read $file] \n] {
+  if {[string match "violation type:*" [string trim $line]]} {
+    incr violations
+  }
+}
+close $file
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_area [expr {[$core dx] * double([$core dy]) / ($dbu * $dbu)}]
+set used_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![string match FILLER* [$master getName]] && ![string match DECAP* [$master getName]]} {
+    set used_area [expr {$used_area + [$master getWidth] * double([$master getHeight]) / ($dbu * $dbu)}]
+  }
+}
+set report [open $build/reports/route.txt w]
+puts $report "Global route: resource $resource, demand $demand, no overflow"
+puts $report [format "Worst slack on global routes over SS and FF: setup %.1f ps, hold %.1f ps" $global_setup $global_hold]
+puts $report "Router violations $violations"
+puts $report "Antenna violations [check_antennas]"
+puts $report [format "Utilization %.1f%% (%.0f of %.0f um2)" [expr {100 * $used_area / $core_area}] $used_area $core_area]
+close $report
+
+write_db $build/route.odb
