@@ -88,8 +88,7 @@ check_placement -verbose
 
 # DETAILED ROUTE
 # Antenna repair after routing costs another detailed route each round.
-set route_arguments [list -output_drc $build/reports/route_drc.rpt -output_maze $build/logs/route_maze.log \
-  -bottom_routing_layer $routing_layer_min -top_routing_layer $routing_layer_max -verbose 1]
+set route_arguments [list -output_drc $build/reports/route_drc.rpt -output_maze $build/logs/route_maze.log -verbose 1]
 detailed_route {*}$route_arguments
 for {set round 0} {$round < $antenna_iterations && [check_antennas] > 0} {incr round} {
   repair_antennas

@@ -13,10 +13,26 @@ synth2     synthesis    not run    not run   not run      n/a       n/a    7,978
 place1     placement    +0.5       0         not read     n/a       n/a    not read    fold keys at acceptance
 place3     placement    -2.5       -4.7      +8.4         n/a       n/a    21,721 (1)  late hint select
 place4     placement    +8.1       0         +9.0         n/a       n/a    21,791 (1)  trial netlist accepted
+scan1      placement    +2.5       0         +10.1        n/a       n/a    49.7% (2)   scan chains accepted
+cts1       clock tree   -22.6      -22.6     +13.7        n/a       n/a    not read    shift hold to repair
 =========  ===========  =========  ========  ===========  ========  =====  ==========  ==========================
 
 (1) Cells, taps and macros together, from the placement report.
 
+(2) Utilization of the core, from the floorplan check.
+
+Bench runs (``signoff run signoff/pwc.toml --only lock,design,bench,mutants``):
+
+=========  =================  ===============================  =========================================
+run        lookups per cycle  other figures                    decided
+=========  =================  ===============================  =========================================
+bench1     2.196 (fail)       all others met                   hot sets must sit in distinct row groups
+bench2     2.647              peak 4.0, hit latency 5,         bench and mutants pass (3 survivors)
+                              replay 1, invalidate 129,
+                              MBIST 5,123
+=========  =================  ===============================  =========================================
+
 The records of the runs are ``synth.rst`` (runs ``synth1`` and ``synth2``) and ``place.rst`` (runs ``place1`` to
-``place4``). Run ``place2`` stopped in its placement stage on a script error and decided nothing. No run has reached
-the clock tree, routing or the decks yet.
+``place4``), ``backend.rst`` (runs ``scan1`` and ``cts1``) and ``bench.rst`` (runs ``bench1`` and ``bench2``). Run
+``place2`` stopped in its placement stage on a script error and decided nothing. No run has finished routing or
+reached the decks yet.

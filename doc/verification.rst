@@ -1,0 +1,340 @@
+Verification
+============
+
+The block is verified at its ports by one self-checking testbench, ``pwc_tb``
+(``tb/pwc_tb.sv``), which instantiates ``pwc`` once as ``dut`` with its default
+parameters. A reference model, ``pwc_ref`` (``model/pwc_ref.sv``), watches the
+same ports and acts as the scoreboard. It is written from the specification
+and knows nothing of the units inside the block. The bench drives the walkers,
+the fill port, the maintenance port, an AHB-Lite master and a TAP controller,
+and checks what only a directed test can know. Each run ends with
+``BENCH PASS`` when neither the bench nor the model found an error.
+
+Build and run
+-------------
+
+The bench builds with Verilator, with the RTL files of ``design.json`` and the
+simulation models of the two SRAM macros and the clock gate cell, and runs once
+for each test::
+
+   verilator --binary --timing -Wno-fatal -j 4 --top-module pwc_tb \
+       <rtl files> tb/fakeram7_64x256.v tb/fakeram7_256x32.v \
+       tb/ICGx1_ASAP7_75t_R.v model/pwc_ref.sv tb/pwc_tb.sv -o pwc_tb_sim
+   obj_dir/pwc_tb_sim +test=workload +period_ns=1.176
+
+``+period_ns`` sets the ``core_clk`` period. ``ahb_clk`` runs at 2.0 ns and
+``tck`` at 20 ns, with start phases that share no edge with the core clock.
+``+seed`` selects the random streams. The bench keeps its own generators, so a
+run repeats whatever the simulator does with ``$urandom``. It writes no file,
+uses no DPI and never looks inside ``dut``. A watchdog ends a run after 250 us
+of simulated time. The ten runs below take about 3 s together.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - plusargs
+     - what it checks
+   * - ``+test=workload``
+     - the sustained workload below, ``lookups_per_cycle`` at least 2.5, hit rate and fill rate
+   * - ``+test=peak``
+     - four walkers on disjoint banks, ``peak_lookups_per_cycle`` at least 4.0, ``hit_latency_cycles`` at most 6
+   * - ``+test=inval``
+     - each invalidation kind against entries of two ASIDs, a shared entry and another VMID at all three
+       levels; ``invalidate_cycles`` and ``replay_latency_cycles``; an invalidation accepted in each
+       cycle from two before to seven after a lookup, matching and not; a lookup accepted in t-1, t and
+       t+1 and a fill of its walk after the sweep, dropped for t-1 and t and written for t+1; a level-0
+       fill accepted zero to eight cycles ahead of an invalidation of its VMID, looked up around the
+       acceptance cycle; fills of another VMID accepted in the acceptance cycle and the one before,
+       dropped; entries in the first and last row of every bank removed by the sweep; a fill held at the
+       port through a sweep, then the slot reused; a stale fill accepted 2 to 17 cycles after the address
+       phase of an AHB hint read, so that in one of them the read holds back the fill's hint read in the
+       cycle after its acceptance, with its slot reused in that cycle, dropped; shared entries kept by
+       by-ASID (also of ASID zero) and removed by by-VMID
+   * - ``+test=fills``
+     - twelve concurrent level-0 fills of one key leave one copy (the last written is found, nine other
+       keys fit beside it, and a rewrite of the key in the then full array leaves all ten); two ASIDs in
+       one 2 MB region keep a way each, a rewrite of one leaves the other, and a level-3 fill of the
+       region disturbs neither; back-to-back fills to one row and one bank; VA bits below the granule
+       ignored; a level-3 lookup read as level 2; a level-3 fill dropped; a stale fill queued behind two
+       others while its slot is reused one to four cycles after its acceptance; three fills to one bank
+       while all four walkers keep that bank busy, the first a rewrite of a key that one walker looks up
+       every other cycle; two bank fills of one row from two walkers accepted in consecutive cycles, one
+       key into a full row (exactly one of the two older keys stays, the key holds the second pointer)
+       and two keys into an empty row (both stay), once with no lookups and once with every walker
+       keeping the bank busy from the first one's merge on; two bank fills to one bank accepted in
+       consecutive cycles with an invalidation that matches neither accepted 2 to 7 cycles after the
+       first, the second never written and the first dropped up to the fourth cycle; hint words applied
+       to fills
+   * - ``+test=mbist``
+     - IDCODE after TAP reset and with IDCODE loaded, BYPASS for ``0xF`` and an unused code, March C-
+       started and polled through ``MBIST_STATUS`` to done and pass on all nine macros, the status word
+       0x1403600 for a run started with the block idle, no replay and no ``mnt_done`` from the BIST and
+       its init, banks and hint words cleared, lookups and fills working again, then a second BIST
+       aborted, with done, no pass and a partial cycle count
+   * - ``+test=ahb``
+     - hint words written and read back, a write and a read back to back, STATUS, PARITY_ERRORS and ID,
+       writes to read-only and unused addresses, sweep busy in STATUS, ERROR for every size other than
+       32 bits and for unaligned words with the hint word unchanged, ERROR during a core reset, an AHB
+       reset in each of 14 AHB cycles of a hint write followed by a read in the first cycle after the
+       reset window, transfers during an AHB reset and in each cycle of its window, and a core reset in
+       each of 24 core cycles of a hint write
+   * - ``+test=resets``
+     - core and AHB resets alone in random traffic at their minimum length, a fill of a walk begun before
+       a core reset, a core reset 20 and 125 to 128 cycles into a sweep, ``trst_n`` in the middle of a
+       scan and with ``tck`` stopped, all three resets together in traffic, ``trst_n`` and a core reset
+       in each of four core cycles after the update of the BIST start bit
+   * - ``+test=random +seed=1``, ``+seed=2``, ``+seed=3``
+     - random lookups, fills and invalidations of every kind over small address pools, with AHB hint
+       writes, hint reads, register reads, narrow and unaligned accesses in parallel; odd seeds use a
+       wide pool and even seeds a narrow one that keeps more entries certain
+
+The minimum reset lengths used are 4 core cycles for ``core_rst_n``, 4 AHB
+cycles for ``ahb_rst_n`` and one ``tck`` period for ``trst_n``. Every reset
+asserts and releases at a random phase of its clock. Traffic runs before each
+reset, so the reset meets a random state. The walkers, the fill port and the
+maintenance port present a transfer in the cycle in which their readies rise
+after a core reset. The AHB master is not reset by ``ahb_rst_n``, so it
+presents transfers to the slave in reset. The AHB slave serves transfers from
+the fourth ``ahb_clk`` cycle after ``ahb_rst_n`` rises, and the master places
+an address phase in that cycle after each AHB reset of the ``ahb`` run. The
+TAP starts a scan in its first ``tck`` cycle.
+
+Figures
+-------
+
+Each run prints its figures as ``FIGURE name value`` before its last line.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run
+     - definition
+   * - ``lookups_per_cycle``
+     - workload
+     - lookups accepted on all four walker ports over the measurement window, divided by the core cycles
+       of the window
+   * - ``peak_lookups_per_cycle``
+     - peak
+     - the same over 1,000 cycles with every walker aimed at its own two banks
+   * - ``hit_latency_cycles``
+     - peak
+     - largest number of core cycles from the cycle a lookup is accepted to the cycle its
+       ``wlkW_rsp_valid`` is high, over a lone hit and every hit of the peak window
+   * - ``replay_latency_cycles``
+     - inval
+     - largest number of cycles from the acceptance of an invalidation to the replay pulse of a slot
+       that used a pointer it removes (99 when no pulse came)
+   * - ``invalidate_cycles``
+     - inval
+     - largest number of cycles from the acceptance of a by-ASID or by-VMID invalidation to its
+       ``mnt_done`` pulse, walkers idle
+   * - ``mbist_cycles``
+     - mbist
+     - the cycles field (bits 27:12) of ``MBIST_STATUS`` after the first run, the core cycles of the run
+       as the block counts them. The bench also prints, as a plain line, the cycles in which
+       ``wlk0_req_ready`` is low from the start to the end of the init that follows, which include the
+       start synchronizer and the 256-cycle init
+   * - ``cycles``
+     - every run
+     - core cycles simulated
+
+Acceptance, response and pulse cycles are counted in ``core_clk`` cycles as
+seen at the ports. A cycle is the one in which valid and ready are both high
+for an acceptance, and the one in which the output is high for a response,
+replay or ``mnt_done``.
+
+Sustained workload
+------------------
+
+The workload is the one of the specification (Throughput and the sustained
+workload). The bench fixes what the specification leaves open as follows.
+
+- VMID 1 and the four ASIDs 0x0100, 0x0111, 0x0122 and 0x0133. ASID a
+  (0 to 3) owns the two 512 GB regions whose ``VA[47:39]`` is 0x40 + 0x20a and
+  the one above it, so eight level-0 pointers are in use.
+- The hot set of ASID a is the 64 consecutive 2 MB regions from the start of
+  the 1 GB region 128a of its first 512 GB region. These bases put the four
+  hot sets into four different row groups of the bank hash, as the
+  specification requires.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ASID
+     - 512 GB regions (``VA[47:39]``)
+     - 1 GB region of the hot set (``VA[38:30]``)
+     - row group (bits 8:6 of ``VA[47:39] ^ VA[38:30]``)
+   * - 0x0100
+     - 0x40, 0x41
+     - 0x000
+     - 1
+   * - 0x0111
+     - 0x60, 0x61
+     - 0x080
+     - 3
+   * - 0x0122
+     - 0x80, 0x81
+     - 0x100
+     - 6
+   * - 0x0133
+     - 0xA0, 0xA1
+     - 0x180
+     - 4
+
+- A walk picks a hot region uniformly with probability 15/16. Otherwise it
+  picks one of the four ASIDs and a 2 MB region uniformly over that ASID's
+  two 512 GB regions.
+- A walker starts a walk whenever one of its 32 slots is free and it has no
+  lookup waiting at its port, so it presents a lookup in every cycle in which
+  it has a free slot, one lookup per cycle at most.
+- A walk is one level-2 lookup. After the response it reads one descriptor for
+  each level below the pointer that it got, down to and including the
+  level-3 leaf, 20 cycles each (one read after a level-2 hit, three after a
+  level-0 hit, four after a miss). It then offers one fill for each level-0
+  to level-2 pointer that it read, level 0 to the upper array and levels 1
+  and 2 to the banks. Pointers come from page tables that the bench computes
+  from the translation.
+- A level-2 lookup reads no level-1 entry, so a walk that misses at level 2
+  reads and fills its level-1 pointer again even when the bank holds it.
+- The four walkers share the fill port. Fills are offered in the order in
+  which their walks read them, and each stays offered until it is accepted.
+- The slot is free again in the cycle after the walk's last fill was accepted.
+
+The bench warms the cache for 2,000 cycles and then measures for 8,000. It
+prints beside the figure the hit rate (all hits, and level-2 hits), fills and
+bank fills per lookup and per cycle, the share of walker cycles in which a
+lookup waited on a low ready, the share of cycles in which a fill was offered
+and in which it waited on a low ``fill_ready``, the mean cycles from the end of
+a walk's reads to the acceptance of its fills, and the mean number of walks in
+flight. The window's start and end times are printed too, for the power run.
+
+A 64-region hot set from a 1 GB-aligned base takes one row in each bank for
+eight rows, given by bits 8:6 of ``VA[47:39] ^ VA[38:30]``. An earlier version
+of this bench placed the hot sets at 1 GB regions a + 1, so two hot sets shared
+each group of rows and every hot row held two hot entries in its two ways. A
+cold fill into such a row evicts one of them, and the refill evicts the other
+half of the time, since the replacement toggle does not know which way is hot.
+That run (``bench1`` in the runs table) measured 2.196 lookups per cycle with
+0.370 bank fills per lookup and the fill port busy in every cycle. The
+specification now requires the hot sets in distinct row groups. With the bases
+above the run measured:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - seed 1
+     - seed 2
+   * - ``lookups_per_cycle``
+     - 2.647
+     - 2.602
+   * - level-2 hit rate
+     - 0.878
+     - 0.874
+   * - bank fills per lookup, per cycle
+     - 0.240, 0.635
+     - 0.248, 0.646
+
+Seed 1 is the run that sign-off takes (``test=workload``); seed 2 was run by
+hand once and is not part of the bench's runs.
+
+Walker model
+------------
+
+The bench's walkers follow the rules that the block relies on, and check
+themselves against them:
+
+- A slot takes a new lookup only after its walk has ended, the response of its
+  lookup has arrived and every fill of the walk was accepted, and at the
+  earliest in the cycle after the last fill's acceptance.
+- A replay pulse for a slot abandons its walk. Fills not yet on the port are
+  withdrawn; one already presented stays valid until accepted, and the slot is
+  freed then.
+- A response with ``rsp_hit`` low, killed or not, starts the walk from the
+  table base.
+- An all-ones pulse on ``wlkW_replay`` abandons every walk of that walker, and
+  no response is expected for any lookup still outstanding. The ``mnt_done``
+  pulse of the same cycle completes an invalidation that a core reset cut
+  short.
+- Valid stays high with the same fields until the transfer is accepted.
+- Hint words are written only while no fill is in flight, so the hint that
+  applies to each fill is known.
+
+The model reports a lookup accepted on a slot while a fill of that slot is
+offered, or before its previous lookup was answered, as a bench error.
+
+Scoreboard
+----------
+
+The model keeps a record for every fill that may have been written, under the
+key that the block stores: level, VA tag masked to the level's granule, VMID,
+the ASID (zero when shared) and the shared flag after the hint. A fill is
+dropped when its slot is stale at acceptance (no lookup on the slot since the
+last core reset, or the slot's last lookup accepted in or before the
+acceptance cycle of the last invalidation), when its level is 3, or when an
+invalidation is accepted before the fill can have been written.
+
+Each record carries two bounds of its write. The earliest is the end of the
+second cycle after acceptance for the upper array and the fifth for a bank
+(stale read, hint read, F2, then the bank's read, merge and write). The latest
+follows the fill through the pipeline with every wait that the specification
+allows at its longest: the queue head behind the fill ahead of it, one cycle
+lost to an AHB access of the hint store, F2 until the target bank holds fewer
+than two fills, and in the bank a read and a write that each wait 4 cycles.
+Fills of one bank are written in acceptance order, so a fill waits for the
+write of the one ahead of it. A lone bank fill is written within 14 cycles of
+its acceptance. A response may show a record from the earliest write on, and
+must show it, or a later fill of its key, from the latest write on.
+Invalidations end records by the same bounds: a fill written by the end of t
+is removed if it matches, one that cannot have been written is dropped, and
+one in between may be either.
+
+The model checks:
+
+- every response comes in acceptance order per walker and carries the walk of
+  its lookup;
+- a hit is at the lookup's level or, for levels 1 and 2, at level 0, and
+  returns a pointer and attributes of a record that matches the lookup, may
+  have been written before the lookup read, and has not been overwritten by a
+  later fill of the same key surely written before the lookup's acceptance;
+  a lookup that overlaps a bank fill may see the old or the new row;
+- a lookup accepted in or before the acceptance cycle ``t`` of an invalidation
+  and answered after ``t`` is a miss, and a bank lookup accepted from ``t + 1``
+  to ``t + 128`` is answered no earlier than ``t + 133``, because it waits for
+  the sweep;
+- a key is certain when its fill was surely written before the lookup's
+  acceptance and no more keys may have entered its bank row (two ways) or the
+  upper array (counted as 10 entries, the smallest size the plan allows) than
+  fit; a lookup of a certain bank key must hit at its level, and one of a
+  certain level-0 key must hit;
+- every slot whose last response before or in ``t`` was a hit on a pointer that
+  the invalidation matches has its replay bit high in ``t + 1``, for both
+  readings of the shared flag when the model cannot tell which entry was hit;
+- one invalidation at a time; ``mnt_done`` in ``t + 129`` and only for an
+  invalidation in progress; ``mnt_ready`` low from ``t + 1`` and high again in
+  ``t + 130``; ``fill_ready`` low from ``t + 1`` to ``t + 128``;
+- from the fourth core edge of a core reset every ready is low and nothing is
+  accepted; a sweep may still end with ``mnt_done`` in the reset's first
+  cycles; after the release no ready rises, no replay bit is set and no
+  ``mnt_done`` comes before a cycle in which all four ``wlkW_replay`` are all
+  ones together with ``mnt_done``; that pulse lasts one cycle, and all six
+  readies are high in the next cycle;
+- a BIST run and the init after it give no replay bit and no ``mnt_done``;
+- AHB accesses: ERROR in two cycles for every size other than 32 bits and for
+  an unaligned word; ERROR for an address phase during an AHB reset or in the
+  three ``ahb_clk`` cycles after its release, with nothing written; no OKAY
+  from the fourth AHB edge of a reset on; ERROR for an access made during a
+  core reset; OKAY otherwise away from resets; ``ahb_hreadyout`` high whenever
+  no transfer is in its data phase; hint words read back as written, and a
+  word written across a reset of either side reads back as the old or the new
+  word (zero or the new word after a core reset, whose init clears the store),
+  never a mix; ID, PARITY_ERRORS and STATUS as specified, unused addresses
+  read zero;
+- no output that the model watches is unknown once the first reset is over.
+
+The bench adds directed checks of the exact outcome in the inval, fills, mbist,
+ahb and resets runs, the TAP values and the figures' limits.

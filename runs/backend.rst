@@ -1,0 +1,45 @@
+Scan and clock tree runs
+========================
+
+scan1
+-----
+
+``make place`` with scan insertion, then ``make check_floorplan`` and ``make check_scan``, at 4 threads. 9,846 flops
+(9,759 on ``core_clk`` and 87 on ``ahb_clk``) became SDFH scan flops. The 90 TAP flops stay unscanned. Twelve chains
+of 820 to 821 flops (spread 0.12%) carry 8 ``DLLx1`` lockup latches at their domain changes::
+
+    PASS chain lengths 820 to 821, spread 0.12% (at most 2%)
+    PASS a lockup latch at every domain change, clocked by the domain it leaves (8 latches; missing: ; misplaced: )
+    PASS no chain starts or ends on a synchronizer's first stage (9 first stages; at ends: )
+    PASS scan shift simulation through all 12 chains at once (1077 cycles)
+    SCAN CHECK PASSED
+
+Placed setup at SS stayed met (+2.5 ps, ideal clocks) and utilization rose from 47.9% to 49.7%. The chain check was
+seen to fail on seven broken copies of the database (a cut chain, a missing lockup, unbalanced chains, a first stage at
+a chain end, swapped inputs, a flop left unscanned and a first stage before a lockup). The same flow, run from a clean
+clone at 8 threads, took 10 minutes through the early sign-off run.
+
+cts1
+----
+
+The clock tree stage on the placed database of ``scan1`` (without the final stitch order of later runs). The macros'
+clock pins were taken off the tree and hung back on it so that they lead the registers, as the plan wants::
+
+    core_clk all      9759    409.2    421.7    453.1     43.9
+      u_bank0.u_sram.u_macro/clk          343.1 ps, lead   78.6 ps
+      u_bank4.u_sram.u_macro/clk          322.2 ps, lead   99.5 ps
+    Worst clock pin slew 62.8 ps at u_bank2.u_sram.u_macro/clk
+
+    cts    func   SS  setup WNS     -22.6 ps TNS       -22.6 ps, hold WNS      26.3 ps TNS         0.0 ps
+    cts    func   FF  setup WNS     222.7 ps TNS         0.0 ps, hold WNS      13.7 ps TNS         0.0 ps
+    cts    shift  SS  setup WNS     487.7 ps TNS         0.0 ps, hold WNS    -319.4 ps TNS    -12385.5 ps
+
+The one setup miss in ``func`` is a maintenance input into the folds of the invalidation register
+(``mnt_va[27]`` to ``u_inval.inval_va_fold[11]_reg``, -22.0 ps), which now carries two XOR levels inside the 491 ps
+input budget. The shift-mode hold misses were not read path by path. A hold repair in ``shift`` (``flow/hold.tcl``)
+ran after this summary was taken, and its result was not measured. The clock-pin slew of 62.8 ps on one macro is over ASAP7's 60 ps at the typical corner
+that sign-off applies.
+
+The routing stage that followed stopped on a script error (``DRT-0509``, a deprecated option of
+``detailed_route``), which is fixed. No routed database exists yet, so routing overflow, DRC, antennas, the power grid
+and the static drop were not measured.

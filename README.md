@@ -9,30 +9,34 @@ MBIST for all nine macros runs from an IEEE 1149.1 TAP.
 
 ![placed layout, run place4](runs/place4/layout.png)
 
-The block is **not signed off**. It has been carried through placement. The clock tree, scan stitching, routing and
-the full sign-off run are the next work.
+The block is **not signed off**. It has been carried through scan insertion, placement and a first clock tree.
+Routing, the GDS and the full sign-off run are the next work, and every item that is not yet met stands in
+`signoff/pending`.
 
 ## Targets and results
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| core clock | 850 MHz at SS, 3% uncertainty, 5% OCV | setup met by 8.1 ps at SS, ideal clocks, placed | place4 |
-| hold | 8 ps uncertainty | +9.0 ps at FF, ideal clocks, placed | place4 |
-| lookups per cycle, sustained | at least 2.5 | see below | bench |
-| lookups per cycle, peak | at least 4.0 | see below | bench |
-| hit latency | at most 6 cycles | see below | bench |
-| replay latency | at most 1 cycle | see below | bench |
-| invalidation by identifier | at most 136 cycles | see below | bench |
-| MBIST | at most 10,000 core cycles | see below | bench |
-| cells | about 50,000 | 71,585 after synthesis at `UPPER_ENTRIES` = 10 | place4 |
-| outline | 4:1 at 53% | core 426.60 x 106.65 um, 47.9% before scan and the tree | place4 |
+| core clock | 850 MHz at SS, 3% uncertainty, 5% OCV | setup met by 8.1 ps placed with ideal clocks; -22.6 ps after the clock tree | place4, cts1 |
+| hold | 8 ps uncertainty | +13.7 ps at FF in `func` after the clock tree; `shift` -319 ps, not repaired yet | cts1 |
+| lookups per cycle, sustained | at least 2.5 | 2.647 | bench2 |
+| lookups per cycle, peak | at least 4.0 | 4.0 | bench2 |
+| hit latency | at most 6 cycles | 5 | bench2 |
+| replay latency | at most 1 cycle | 1 | bench2 |
+| invalidation by identifier | at most 136 cycles | 129 | bench2 |
+| MBIST | at most 10,000 core cycles | 5,123 | bench2 |
+| cells | about 50,000 | 71,585 after synthesis at `UPPER_ENTRIES` = 10 (over the estimate) | place4 |
+| outline | 4:1 at 53% | core 426.60 x 106.65 um, 49.7% with scan before the clock tree | place4, scan1 |
 | SLVT share | at most 35% | 3.2% | place4 |
-| routing layers | M1 to M7 for signals | M2 to M7 set, not routed yet | place4 |
+| scan | twelve chains within 2%, lockups | 12 chains of 820 to 821 flops, 8 lockups, shift simulation passes | scan1 |
+| macro clock lead | about 80 ps | 78 to 100 ps | cts1 |
+| routing layers | M1 to M7 for signals | M2 to M7 set, not routed yet | |
 | static IR drop | 3% at 1.25 times the larger workload | not run | |
-| scan | twelve balanced chains with lockups | not inserted yet | |
 | sign-off | SIGNOFF PASS | not run in full | |
 
-Figures come from the runs recorded in `runs/` (table in `runs/runs.rst`).
+Figures come from the runs recorded in `runs/` (table in `runs/runs.rst`) at the commit that carries this README.
+The sustained figure holds for the workload of the specification, whose four hot sets lie in distinct row groups of
+the bank hash; with hot sets sharing row groups the bench measured 2.196 (run bench1).
 
 ## Layout of the repository
 
@@ -55,15 +59,20 @@ project's sign-off) and, for the protocol models only, Debian's `rumur`.
 
 | command | what it does |
 |---|---|
-| `make test` | the CI test: `signoff run --only lock,design,bench,mutants`, the flow through detailed placement, the floorplan check and `signoff run --early` on the placed database |
+| `make test` | the CI test: `signoff run --only lock,design,bench,mutants`, the flow through detailed placement with scan, the floorplan and scan checks and `signoff run --early` on the placed database |
 | `make place` | synthesis, constraints, floorplan, power grid and placement into `build/pwc/` |
 | `make reports` | timing per mode and corner, and the layout picture |
-| `make check_floorplan` | the floorplan and scan targets that `signoff` does not measure |
+| `make check_floorplan` | the floorplan targets that `signoff` does not measure |
+| `make check_scan` | chain count, balance, lockups and a shift simulation through all twelve chains |
+| `make cts`, `make route` | the clock tree and routing stages (routing has not completed a run yet) |
 | `make model` | both Murphi models, outside CI |
-| `make signoff` | the full sign-off run (the back end is not written yet, so it fails) |
+| `make signoff` | the full sign-off run; it needs the routed database and GDS, which no run has produced yet |
 
 `THREADS` sets the thread count of every tool (default 4). `build/` holds every result and is never committed.
 
 ## Open items
 
-Every miss stands in `signoff/pending` with its figure and cause.
+Every miss stands in `signoff/pending` with its figure and cause. The largest are the back end (no routed database,
+so no extraction, drop, DRC or LVS), the `shift` hold after the clock tree, the cell count against the estimate, and
+three surviving mutants in the bank's fill arbitration (runs/bench.rst). The protocol models in `model/murphi` run
+with `make model` outside CI and are described in `doc/protocol_model.rst`.
