@@ -43,3 +43,19 @@ that sign-off applies.
 The routing stage that followed stopped on a script error (``DRT-0509``, a deprecated option of
 ``detailed_route``), which is fixed. No routed database exists yet, so routing overflow, DRC, antennas, the power grid
 and the static drop were not measured.
+
+route1
+------
+
+``flow/route.tcl`` at 6 threads on the database of ``cts1``, which predates scan insertion, so its netlist has no
+chains. Global routing on M2 to M7 finished with no overflow::
+
+    M2              959571        285934           29.80%             0 /  0 /  0
+    M5             1026971        110301           10.74%             0 /  0 /  0
+    M7              830918         24222            2.92%             0 /  0 /  0
+    Total          5735354       1065924           18.59%             0 /  0 /  0
+    [INFO GRT-0018] Total wirelength: 746502 um
+
+Timing repair on the global routes ended at +5.4 ps of setup at SS (464 endpoints repaired, worst
+``u_upper.result_ptr[67]_reg/D``) and inserted 7 hold buffers. Detailed routing was started and had not finished
+when this record was written, so its DRC count, antennas and routed timing are not known.

@@ -30,7 +30,7 @@ Routing, the GDS and the full sign-off run are the next work, and every item tha
 | SLVT share | at most 35% | 3.2% | place4 |
 | scan | twelve chains within 2%, lockups | 12 chains of 820 to 821 flops, 8 lockups, shift simulation passes | scan1 |
 | macro clock lead | about 80 ps | 78 to 100 ps | cts1 |
-| routing layers | M1 to M7 for signals | M2 to M7 set, not routed yet | |
+| routing layers | M1 to M7 for signals | global route on M2 to M7 with no overflow; detailed route not finished | route1 |
 | static IR drop | 3% at 1.25 times the larger workload | not run | |
 | sign-off | SIGNOFF PASS | not run in full | |
 
