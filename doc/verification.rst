@@ -48,10 +48,15 @@ Runs
        t+1 and a fill of its walk after the sweep, dropped for t-1 and t and written for t+1; a level-0
        fill accepted zero to eight cycles ahead of an invalidation of its VMID, looked up around the
        acceptance cycle; fills of another VMID accepted in the acceptance cycle and the one before,
-       dropped; entries in the first and last row of every bank removed by the sweep; a fill held at the
+       dropped; entries in the first and last row of every bank removed by the sweep; two entries in the
+       two ways of one row of every bank removed by by-ASID and by-VA sweeps while an entry in another row
+       stays, with identifiers and tags of mostly ones and of mostly zeros; a fill held at the
        port through a sweep, then the slot reused; a stale fill accepted 2 to 17 cycles after the address
        phase of an AHB hint read, so that in one of them the read holds back the fill's hint read in the
-       cycle after its acceptance, with its slot reused in that cycle, dropped; shared entries kept by
+       cycle after its acceptance, with its slot reused in that cycle, dropped; by-ASID and by-VA
+       invalidations while 24 slots of every walker hold a hit on the removed entry and the other eight
+       keep recording hits on a shared entry of another VMID, with reduced-key folds of all zeros and all
+       ones, every one of the 24 slots replayed in t+1; shared entries kept by
        by-ASID (also of ASID zero) and removed by by-VMID
    * - ``+test=fills``
      - twelve concurrent level-0 fills of one key leave one copy (the last written is found, nine other
@@ -59,9 +64,11 @@ Runs
        one 2 MB region keep a way each, a rewrite of one leaves the other, and a level-3 fill of the
        region disturbs neither; back-to-back fills to one row and one bank; VA bits below the granule
        ignored; a level-3 lookup read as level 2; a level-3 fill dropped; a stale fill queued behind two
-       others while its slot is reused one to four cycles after its acceptance; three fills to one bank
-       while all four walkers keep that bank busy, the first a rewrite of a key that one walker looks up
-       every other cycle; two bank fills of one row from two walkers accepted in consecutive cycles, one
+       others while its slot is reused one to four cycles after its acceptance; in each of the eight
+       banks, three fills to the bank while all four walkers keep it busy, the first a rewrite of a key
+       that one walker looks up every other cycle; ten level-0 keys rewritten in the full upper array and
+       looked up from every walker, with identifiers and tags of mostly ones and of mostly zeros, in both
+       fill orders; two bank fills of one row from two walkers accepted in consecutive cycles, one
        key into a full row (exactly one of the two older keys stays, the key holds the second pointer)
        and two keys into an empty row (both stay), once with no lookups and once with every walker
        keeping the bank busy from the first one's merge on; two bank fills to one bank accepted in
@@ -73,14 +80,21 @@ Runs
        started and polled through ``MBIST_STATUS`` to done and pass on all nine macros, the status word
        0x1403600 for a run started with the block idle, no replay and no ``mnt_done`` from the BIST and
        its init, banks and hint words cleared, lookups and fills working again, then a second BIST
-       aborted, with done, no pass and a partial cycle count
+       aborted, with done, no pass and a partial cycle count; IR and DR scans through Pause-IR and
+       Pause-DR, and a DR scan from Capture-DR straight to Exit1-DR; a BIST started as an invalidation is
+       accepted and aborted before the sweep ends, with the sweep's ``mnt_done`` in t+129 and done, no
+       pass and no cycles; a BIST started while all four walkers look up one bank entry in every cycle,
+       every lookup accepted before the readies fell answered with the entry within 40 cycles, and the
+       status word 0x1403600
    * - ``+test=ahb``
      - hint words written and read back, a write and a read back to back, STATUS, PARITY_ERRORS and ID,
        writes to read-only and unused addresses, sweep busy in STATUS, ERROR for every size other than
        32 bits and for unaligned words with the hint word unchanged, ERROR during a core reset, an AHB
        reset in each of 14 AHB cycles of a hint write followed by a read in the first cycle after the
        reset window, transfers during an AHB reset and in each cycle of its window, and a core reset in
-       each of 24 core cycles of a hint write
+       each of 24 core cycles of a hint write; an AHB reset 1 to 3 AHB cycles and a core reset 1 to 8
+       core cycles ahead of the address phase of a hint write; a hint write, a core reset and then a
+       narrow and an unaligned access, after which the word still reads zero
    * - ``+test=resets``
      - core and AHB resets alone in random traffic at their minimum length, a fill of a walk begun before
        a core reset, a core reset 20 and 125 to 128 cycles into a sweep, ``trst_n`` in the middle of a
@@ -89,7 +103,8 @@ Runs
    * - ``+test=random +seed=1``, ``+seed=2``, ``+seed=3``
      - random lookups, fills and invalidations of every kind over small address pools, with AHB hint
        writes, hint reads, register reads, narrow and unaligned accesses in parallel; odd seeds use a
-       wide pool and even seeds a narrow one that keeps more entries certain
+       wide pool and even seeds a narrow one that keeps more entries certain; the ASIDs, the second VMID
+       of odd seeds, and the 512 GB and 1 GB regions of the pool are drawn from the seed
 
 The minimum reset lengths used are 4 core cycles for ``core_rst_n``, 4 AHB
 cycles for ``ahb_rst_n`` and one ``tck`` period for ``trst_n``. Every reset
@@ -323,7 +338,11 @@ The model checks:
   ``mnt_done`` comes before a cycle in which all four ``wlkW_replay`` are all
   ones together with ``mnt_done``; that pulse lasts one cycle, and all six
   readies are high in the next cycle;
-- a BIST run and the init after it give no replay bit and no ``mnt_done``;
+- a BIST run and the init after it give no replay bit and no ``mnt_done``; an
+  invalidation accepted as a BIST starts still ends with ``mnt_done`` in
+  ``t + 129``; lookups and fills that meet a BIST start are followed in order,
+  their contents are not checked, and the model forgets every entry when the
+  BIST and its init are over;
 - AHB accesses: ERROR in two cycles for every size other than 32 bits and for
   an unaligned word; ERROR for an address phase during an AHB reset or in the
   three ``ahb_clk`` cycles after its release, with nothing written; no OKAY

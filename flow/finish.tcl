@@ -33,6 +33,18 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build/final.spef
 
+# CONGESTION
+# The global router's view of the final placement, layer by layer, beside
+# the one that the routing stage kept before detailed routing
+set_routing_layers -signal $routing_layer_min-$routing_layer_max -clock $clock_layer_min-$routing_layer_max
+set_global_routing_layer_adjustment $routing_layer_min-$routing_layer_max $routing_adjustment
+utl::teeStringBegin
+global_route -allow_congestion -verbose -congestion_report_file $build/reports/final_congestion.rpt
+set table [utl::teeStringEnd]
+set file [open $build/reports/final_congestion.txt w]
+puts $file $table
+close $file
+
 # PICTURE
 # Signal and clock routing over the cells, without the supply grid
 gui::show "
@@ -43,15 +55,3 @@ gui::show "
   gui::fit
   save_image -width 2400 $build/reports/final.png
 " false
-
-# CONGESTION
-# The global router's view of the final placement, layer by layer, beside
-# the one that the routing stage kept before detailed routing
-set_routing_layers -signal $routing_layer_min-$routing_layer_max -clock $clock_layer_min-$routing_layer_max
-set_global_routing_layer_adjustment $routing_layer_min-$routing_layer_max $routing_adjustment
-utl::teeStringBegin
-global_route -allow_congestion -congestion_report_file $build/reports/final_congestion.rpt
-set table [utl::teeStringEnd]
-set file [open $build/reports/final_congestion.txt w]
-puts $file $table
-close $file

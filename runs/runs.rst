@@ -15,7 +15,7 @@ place3     placement    -2.5       -4.7      +8.4         n/a       n/a    21,72
 place4     placement    +8.1       0         +9.0         n/a       n/a    21,791 (1)  trial netlist accepted
 scan1      placement    +2.5       0         +10.1        n/a       n/a    49.7% (2)   scan chains accepted
 cts1       clock tree   -22.6      -22.6     +13.7        n/a       n/a    not read    shift hold to repair
-route1     global route +5.4       not read  not read     0         n/a    not read    detailed route started
+route1     groute       +5.4       not read  not read     0         n/a    not read    detailed route started
 =========  ===========  =========  ========  ===========  ========  =====  ==========  ==========================
 
 (1) Cells, taps and macros together, from the placement report.
@@ -34,6 +34,6 @@ bench2     2.647              peak 4.0, hit latency 5,         bench and mutants
 =========  =================  ===============================  =========================================
 
 The records of the runs are ``synth.rst`` (runs ``synth1`` and ``synth2``) and ``place.rst`` (runs ``place1`` to
-``place4``), ``backend.rst`` (runs ``scan1``, ``cts1`` and ``route1``) and ``bench.rst`` (runs ``bench1`` and ``bench2``). Run
+``place4``), ``backend.rst`` (runs ``scan1``, ``cts1`` and ``route1``, where ``groute`` is global routing) and ``bench.rst`` (runs ``bench1`` and ``bench2``). Run
 ``place2`` stopped in its placement stage on a script error and decided nothing. No run has finished routing or
 reached the decks yet.
