@@ -34,8 +34,8 @@ Three mutants survived, all in the bank's fill arbitration:
 
 - ``~sweep_access`` stuck at 1 in ``fill_slot``. No fill waits in a bank while a sweep or init runs, so the term never
   decides anything that the bench can reach.
-- ``fill_age != FILL_AGE_LIMIT`` stuck at 1. The age counter then wraps instead of saturating, and a fill that waits
-  more than eight cycles would lose its reservation. No run holds a fill that long.
+- ``fill_age != FILL_AGE_LIMIT`` stuck at 1. At the limit the bank is reserved and the fill operation goes in that
+  same cycle, so the age never passes the limit and the saturation is never needed.
 - ``fill_do_read`` stuck at 1 in the macro's chip enable. The bank reads its macro in idle cycles too, which no
   output shows, since a lookup's read always comes from its own access.
 
