@@ -84,3 +84,8 @@ max = 136
 [[goal]]
 figure = "bench_mbist_cycles"
 max = 10000
+
+[[goal]]
+figure = "die_area_um2"
+min = 45200
+max = 46500
