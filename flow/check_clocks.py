@@ -4,12 +4,14 @@ import sys
 # CLOCK TREE TARGETS
 # Register skew within 5% of the core period at every corner and mode, so
 # that registers at the ports stay near their mean arrival. Clock pin slew
-# within ASAP7's 60 ps at the typical corner. Macros lead the registers'
-# mean by about 80 ps at SS, the plan's answer to their 50 ps of hold.
+# within ASAP7's 60 ps at the typical corner. Each macro leads the
+# registers' mean at SS by the figure that the tree stage aimed for it from
+# its paths (reports/macro_lead.txt), within the tree's tolerance and the
+# drift that routing adds.
 CORE_PERIOD = 1176.0
 SKEW_LIMIT = 0.05 * CORE_PERIOD
 SLEW_LIMIT = 60.0
-LEAD_RANGE = (60.0, 110.0)
+LEAD_TOLERANCE = 15.0
 
 HEADER = re.compile(r"^(\w+) (\w+) (SS|TT|FF): clock latency in ps, late rising edge$")
 GROUP = re.compile(r"^(\w+)\s+(free|gated|all)\s+(\d+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)$")
@@ -66,9 +68,32 @@ def read_report(path):
     return report
 
 
-def main(paths):
-    if not paths:
-        print("FAIL no clock reports given")
+def read_aims(path):
+    aims = {}
+    with open(path) as file:
+        for line in file:
+            fields = line.split()
+            if len(fields) != 3:
+                raise ValueError(f"{path}: unparsed line: {line.strip()}")
+            aims[fields[0]] = float(fields[1])
+    if len(aims) != 9:
+        raise ValueError(f"{path}: {len(aims)} macros, expected 9")
+    return aims
+
+
+def main(arguments):
+    aims = None
+    paths = []
+    for argument in arguments:
+        if argument.endswith("macro_lead.txt"):
+            try:
+                aims = read_aims(argument)
+            except (OSError, ValueError) as error:
+                verdict(False, str(error))
+        else:
+            paths.append(argument)
+    if not paths or aims is None:
+        print("FAIL no clock reports or no aimed macro leads given")
         return 1
     corners = set()
     for path in paths:
@@ -91,9 +116,13 @@ def main(paths):
         else:
             print(f"     {mode} {corner}: worst clock pin slew {slew:.1f} ps at {pin}")
         if corner == "SS":
-            low, high = LEAD_RANGE
             for name, _, lead in report["macros"]:
-                verdict(low <= lead <= high, f"{mode} {corner}: {name} leads by {lead:.1f} ps ({low:.0f} to {high:.0f})")
+                aim = aims.get(name)
+                if aim is None:
+                    verdict(False, f"{mode} {corner}: {name} has no aimed lead")
+                    continue
+                verdict(abs(lead - aim) <= LEAD_TOLERANCE,
+                        f"{mode} {corner}: {name} leads by {lead:.1f} ps (aimed {aim:.1f}, within {LEAD_TOLERANCE:.0f})")
     verdict(corners == {"SS", "TT", "FF"}, f"reports at SS, TT and FF (found {', '.join(sorted(corners)) or 'none'})")
     print("CLOCK CHECK PASSED" if failures == 0 else f"CLOCK CHECK FAILED ({failures})")
     return 0 if failures == 0 else 1

@@ -431,11 +431,79 @@ foreach file $sdc_files(func) {
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# MACRO LEAD BY PATHS
+# Each macro's lead is then aimed from the paths that it meets. A later clock
+# gives its inputs (write data, address, enables) more time and its read
+# path into the registers less, so the macro is delayed by half the
+# difference of their worst setup slacks, and never so far that its inputs
+# lose the hold margin without repair.
+proc worst_slack {pins side} {
+  set worst 1e30
+  foreach pin $pins {
+    set slack [get_property $pin slack_$side]
+    if {$slack ne "" && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+set aims {}
+foreach iterm $macro_pins target $targets {
+  set name [[$iterm getInst] getName]
+  set inputs [get_pins -of_objects [get_cells $name] -filter "direction == input"]
+  set outputs [get_pins -of_objects [get_cells $name] -filter "direction == output"]
+  set input_setup [worst_slack $inputs max]
+  set output_setup [worst_slack $outputs max]
+  set input_hold [worst_slack $inputs min]
+  set delay [expr {min(($output_setup - $input_setup) / 2.0, $input_hold - $clock_hold_margin)}]
+  set delay [expr {max(0.0, $delay)}]
+  lappend aims [expr {$target + $delay}]
+  puts [format "Macro %s: input setup %.1f ps, output setup %.1f ps, input hold %.1f ps, delayed by %.1f ps" \
+    $name $input_setup $output_setup $input_hold $delay]
+}
+set targets $aims
+for {set step 0} {$step < $macro_delay_limit} {incr step} {
+  set delayed 0
+  foreach iterm $macro_pins target $targets {
+    if {$target - [arrival [pin_of $iterm]] < $macro_clock_tolerance} {
+      continue
+    }
+    lassign [center $iterm] x y
+    set net [add_clock_buffer $clock_delay_buffer$cell_suffix macro_delay_$delay_buffers [$iterm getNet] $x $y]
+    $iterm disconnect
+    $iterm connect $net
+    incr delay_buffers
+    incr delayed
+  }
+  if {$delayed == 0} {
+    break
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
+
+# The aimed lead of each macro against the mean of all core_clk registers,
+# as the clock reports give it, read back by the clock check on the final
+# layout
+register_branches
+set all_pins $free_pins
+foreach gate [array names gated_pins] {
+  set all_pins [concat $all_pins $gated_pins($gate)]
+}
+set registers [mean [pin_arrivals $all_pins]]
+set file [open $build/reports/macro_lead.txt w]
+foreach iterm $macro_pins target $targets {
+  puts $file [format "%s %.1f %.1f" [get_full_name [pin_of $iterm]] [expr {$registers - $target}] \
+    [expr {$registers - [arrival [pin_of $iterm]]}]]
+}
+close $file
+
 # REPAIR AT SS AND FF
 # The test inputs are freed for the electrical and hold repair, so that the
 # nets they drive and the scan paths are repaired too.
 unset_case_analysis [get_ports {scan_en test_mode}]
-repair_design
+repair_design -slew_margin $slew_margin
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -setup_margin $clock_setup_margin
 unset_case_analysis [get_ports {scan_en test_mode}]

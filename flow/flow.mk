@@ -72,7 +72,7 @@ $(PWC_BUILD)/reports/layout.png: $(PWC_BUILD)/placed.odb flow/layout_image.py
 	  || (tail -20 $(PWC_BUILD)/logs/layout_image.log; exit 1)
 
 check_floorplan: $(PWC_BUILD)/placed.odb
-	$(PWC_ENV) DATABASE=$(PWC_BUILD)/placed.odb $(OPENROAD) flow/check_floorplan.tcl
+	$(PWC_ENV) STAGE=place DATABASE=$(PWC_BUILD)/placed.odb $(OPENROAD) flow/check_floorplan.tcl
 
 check_scan: $(PWC_BUILD)/placed.odb
 	$(PWC_ENV) DATABASE=$(PWC_BUILD)/placed.odb $(OPENROAD) flow/check_scan.tcl
@@ -95,9 +95,10 @@ PWC_GDS := $(wildcard $(PWC_PLATFORM)/gds/asap7sc7p5t_28_[LR]_*.gds $(PWC_PLATFO
 PWC_LEFS := $(PWC_PLATFORM)/lef/asap7_tech_1x_201209.lef $(wildcard $(PWC_PLATFORM)/lef/asap7sc7p5t_28_[LR]_1x_*.lef \
   $(PWC_PLATFORM)/lef/asap7sc7p5t_28_SL_1x_*.lef) $(PWC_PLATFORM)/lef/fakeram7_64x256.lef $(PWC_PLATFORM)/lef/fakeram7_256x32.lef
 
-.PHONY: cts route eco finish handoff
+.PHONY: cts global_route route eco finish handoff
 
 cts: $(PWC_BUILD)/cts.odb $(PWC_BUILD)/reports/cts_timing.txt $(call PWC_STAGE_CLOCKS,cts)
+global_route: $(PWC_BUILD)/global_route.odb
 route: $(PWC_BUILD)/route.odb
 eco: $(PWC_BUILD)/eco.odb
 finish: $(PWC_BUILD)/final.gds $(PWC_BUILD)/reports/final_timing.txt $(call PWC_STAGE_CLOCKS,final)
@@ -110,7 +111,11 @@ $(PWC_BUILD)/cts.odb: $(PWC_BUILD)/placed.odb flow/cts.tcl flow/hold.tcl $(PWC_S
 	$(PWC_ENV) STAGE=cts MODE=shift $(OPENROAD) flow/hold.tcl > $(PWC_BUILD)/logs/cts_hold_shift.log 2>&1 \
 	  || (tail -20 $(PWC_BUILD)/logs/cts_hold_shift.log; exit 1)
 
-$(PWC_BUILD)/route.odb: $(PWC_BUILD)/cts.odb flow/route.tcl $(PWC_SDC) $(PWC_SETTINGS)
+$(PWC_BUILD)/global_route.odb: $(PWC_BUILD)/cts.odb flow/global_route.tcl $(PWC_SDC) $(PWC_SETTINGS)
+	$(PWC_ENV) $(OPENROAD) flow/global_route.tcl > $(PWC_BUILD)/logs/global_route.log 2>&1 \
+	  || (tail -20 $(PWC_BUILD)/logs/global_route.log; exit 1)
+
+$(PWC_BUILD)/route.odb: $(PWC_BUILD)/global_route.odb flow/route.tcl $(PWC_SETTINGS)
 	$(PWC_ENV) $(OPENROAD) flow/route.tcl > $(PWC_BUILD)/logs/route.log 2>&1 \
 	  || (tail -20 $(PWC_BUILD)/logs/route.log; exit 1)
 
@@ -202,4 +207,4 @@ final_scan: $(PWC_BUILD)/final.odb
 	$(PWC_ENV) DATABASE=$(PWC_BUILD)/final.odb $(OPENROAD) flow/check_scan.tcl
 
 final_clocks: $(call PWC_STAGE_CLOCKS,final)
-	python3 flow/check_clocks.py $^
+	python3 flow/check_clocks.py $(PWC_BUILD)/reports/macro_lead.txt $^

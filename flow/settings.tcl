@@ -16,11 +16,12 @@ set synth_period 1176
 
 # FLOORPLAN
 # The core is sized for the cell area expected after scan, clock tree and
-# repair, since the 53% is a target for the finished block. Scan flops add
-# about 8% to the synthesized area here and the tree and repair about 15%.
+# repair, since the 53% is a target for the finished block. The routed
+# layout of run route3 held 1.15 times the synthesized cell area, taps
+# included.
 set target_utilization 0.53
 set aspect_ratio 4.0
-set cell_growth 1.25
+set cell_growth 1.15
 set core_margin 2.16
 set site_width 0.054
 set row_height 0.27
@@ -79,7 +80,11 @@ set macro_delay_limit 8
 set clock_balance_tolerance 10
 set clock_delay_limit 40
 set clock_setup_margin 10
-set clock_hold_margin 15
+# Routing took up to 23 ps of hold from paths that the tree stage had
+# repaired on estimated wires (scan_in[6] and the AHB read data in shift, run
+# signoff1), so the tree stage repairs hold with that much more margin.
+set clock_hold_margin 25
+set slew_margin 15
 
 # ROUTING
 # Clock nets stay on M4 and up, where the tree's wire was estimated. The
