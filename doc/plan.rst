@@ -133,6 +133,11 @@ Invalidation, accepted in cycle t
 - The sweep reads each of the 64 rows in all eight banks at once and writes back the row with its matching ways cleared,
   two cycles a row from t+1. Bank lookups wait at the scheduler while it runs. ``mnt_done`` pulses in t+129, inside
   the limit of 136. ``fill_ready`` and bank lookups resume in that cycle and ``mnt_ready`` rises in t+130.
+- Each bank compares the rows that it reads against its own copy of the invalidation key (the operation decoded, VMID,
+  ASID and VA), which it registers from the sequencer in every cycle, and it takes its write cycle from its own copy of
+  the read cycle. The key is stable from t+1, so the copy holds it in every write cycle from t+2, and the wires across
+  the block end at these registers. The path from the row read through the compare and the row merge to the macro's
+  write data stays inside the bank, and the cycle counts do not change.
 - The match function is the same for the sweep, the upper clear and the slots. By ASID matches VMID and ASID and keeps
   shared entries. By VMID matches the VMID, shared or not. By VA matches entries of that VMID whose region covers the VA,
   shared or not. All matches every entry. The sweep also clears ways with bad parity.

@@ -28,7 +28,6 @@ module pwc_bank (
 
     // SWEEP
     input sweep_read,
-    input sweep_write,
     input sweep_init,
     input [5:0] sweep_row,
     input [1:0] inval_op,
@@ -73,6 +72,37 @@ module pwc_bank (
         tag_va <= lookup_key[58:32];
         tag_asid <= lookup_key[31:16];
         tag_vmid <= lookup_key[15:0];
+    end
+
+    // SWEEP KEY
+    // The bank registers its own copy of the invalidation key and of the write cycle, so that the wires from the
+    // sequencer end here and the write data depends only on the row read and local state. The key is stable from the
+    // first read, so a copy loaded in every cycle holds it in every write cycle, and a write always follows a read.
+    reg sweep_write;
+    reg sweep_all;
+    reg sweep_by_vmid;
+    reg sweep_by_va;
+    reg sweep_by_asid;
+    reg [15:0] sweep_vmid;
+    reg [15:0] sweep_asid;
+    reg [47:21] sweep_va;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            sweep_write <= 1'b0;
+        end else begin
+            sweep_write <= sweep_read;
+        end
+    end
+
+    always @(posedge clk) begin
+        sweep_all <= (inval_op == 2'd3);
+        sweep_by_vmid <= (inval_op == 2'd1);
+        sweep_by_va <= (inval_op == 2'd2);
+        sweep_by_asid <= (inval_op == 2'd0);
+        sweep_vmid <= inval_vmid;
+        sweep_asid <= inval_asid;
+        sweep_va <= inval_va;
     end
 
     // PARITY
@@ -219,12 +249,12 @@ module pwc_bank (
 
     // SWEEP COMPARE
     // A swept row is written back only when a way matched, with that way zeroed. Ways with bad parity go too.
-    wire sweep_vmid0 = (way0[61:46] == inval_vmid);
-    wire sweep_vmid1 = (way1[61:46] == inval_vmid);
-    wire covers0 = (way0[29:12] == inval_va[47:30]) & ((way0[2:1] == 2'd1) | (way0[11:3] == inval_va[29:21]));
-    wire covers1 = (way1[29:12] == inval_va[47:30]) & ((way1[2:1] == 2'd1) | (way1[11:3] == inval_va[29:21]));
-    wire inval_match0 = (inval_op == 2'd3) | (sweep_vmid0 & ((inval_op == 2'd1) | ((inval_op == 2'd2) & covers0) | ((inval_op == 2'd0) & ~way0[62] & (way0[45:30] == inval_asid))));
-    wire inval_match1 = (inval_op == 2'd3) | (sweep_vmid1 & ((inval_op == 2'd1) | ((inval_op == 2'd2) & covers1) | ((inval_op == 2'd0) & ~way1[62] & (way1[45:30] == inval_asid))));
+    wire vmid_equal0 = (way0[61:46] == sweep_vmid);
+    wire vmid_equal1 = (way1[61:46] == sweep_vmid);
+    wire covers0 = (way0[29:12] == sweep_va[47:30]) & ((way0[2:1] == 2'd1) | (way0[11:3] == sweep_va[29:21]));
+    wire covers1 = (way1[29:12] == sweep_va[47:30]) & ((way1[2:1] == 2'd1) | (way1[11:3] == sweep_va[29:21]));
+    wire inval_match0 = sweep_all | (vmid_equal0 & (sweep_by_vmid | (sweep_by_va & covers0) | (sweep_by_asid & ~way0[62] & (way0[45:30] == sweep_asid))));
+    wire inval_match1 = sweep_all | (vmid_equal1 & (sweep_by_vmid | (sweep_by_va & covers1) | (sweep_by_asid & ~way1[62] & (way1[45:30] == sweep_asid))));
     wire clear0 = way0[0] & (inval_match0 | ~parity_good0);
     wire clear1 = way1[0] & (inval_match1 | ~parity_good1);
     wire sweep_store = sweep_write & (clear0 | clear1);
