@@ -506,8 +506,11 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin $slew_margin
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -setup_margin $clock_setup_margin
+source flow/hold_margin.tcl
 unset_case_analysis [get_ports {scan_en test_mode}]
+hold_margin_on
 repair_timing -hold -hold_margin $clock_hold_margin
+hold_margin_off
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 # Hold buffers at input ports also lengthen the ports' setup paths. A hold

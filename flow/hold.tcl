@@ -26,10 +26,16 @@ foreach file $sdc_files($mode) {
 }
 set_propagated_clock [all_clocks]
 set_dont_use $dont_use_cells
+if {$mode eq "shift"} {
+  source flow/shift_case.tcl
+}
 estimate_parasitics -placement
 
 # REPAIR
+source flow/hold_margin.tcl
+hold_margin_on
 repair_timing -hold -hold_margin $clock_hold_margin
+hold_margin_off
 set_placement_padding -instances [get_cells *u_upper*] -left $upper_padding -right $upper_padding
 detailed_placement
 check_placement -verbose

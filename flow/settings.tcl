@@ -80,10 +80,9 @@ set macro_delay_limit 8
 set clock_balance_tolerance 10
 set clock_delay_limit 40
 set clock_setup_margin 10
-# Routing took up to 23 ps of hold from paths that the tree stage had
-# repaired on estimated wires (scan_in[6] and the AHB read data in shift, run
-# signoff1), so the tree stage repairs hold with that much more margin.
-set clock_hold_margin 25
+set clock_hold_margin 15
+set port_hold_extra 10
+set hold_uncertainty 8
 set slew_margin 15
 
 # ROUTING
