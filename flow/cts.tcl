@@ -436,7 +436,7 @@ estimate_parasitics -placement
 # gives its inputs (write data, address, enables) more time and its read
 # path into the registers less, so the macro is delayed by half the
 # difference of their worst setup slacks, and never so far that its inputs
-# lose the hold margin without repair.
+# lose the hold margin without repair, counting what routing takes later.
 proc worst_slack {pins side} {
   set worst 1e30
   foreach pin $pins {
@@ -456,7 +456,7 @@ foreach iterm $macro_pins target $targets {
   set input_setup [worst_slack $inputs max]
   set output_setup [worst_slack $outputs max]
   set input_hold [worst_slack $inputs min]
-  set delay [expr {min(($output_setup - $input_setup) / 2.0, $input_hold - $clock_hold_margin)}]
+  set delay [expr {min(($output_setup - $input_setup) / 2.0, $input_hold - $clock_hold_margin - $port_hold_extra)}]
   set delay [expr {max(0.0, $delay)}]
   lappend aims [expr {$target + $delay}]
   puts [format "Macro %s: input setup %.1f ps, output setup %.1f ps, input hold %.1f ps, delayed by %.1f ps" \
