@@ -118,10 +118,10 @@ Fills
 
 Invalidation, accepted in cycle t
 
-- The maintenance inputs go only into the invalidation register, at the end of t. In t+1 the upper array compares every
-  entry, one written at the end of t included, masks the matching entries from that cycle's searches and clears them at
-  the end of t+1. The mask cannot be seen at the ports, since every lookup that searches in t+1 is killed, but it is
-  kept so that the clear does not depend on the kill.
+- The maintenance inputs go only into the invalidation register and each walker's copy of its reduced key, at the end
+  of t. In t+1 the upper array compares every entry, one written at the end of t included, masks the matching entries
+  from that cycle's searches and clears them at the end of t+1. The mask cannot be seen at the ports, since every
+  lookup that searches in t+1 is killed, but it is kept so that the clear does not depend on the kill.
 - Every walk slot becomes stale at the end of t+1, except a slot whose new lookup is accepted in t+1. A lookup accepted
   in t itself counts as begun before the invalidation, so its slot is stale too. In t+1 every slot whose recorded key
   may match the invalidation has its replay bit high. Extra replays are allowed and a missing one is a failure.
@@ -152,6 +152,8 @@ Walk slots
 - The slot records a reduced key of the pointer that the walk used at the edge that loads the response register. The
   reduced key holds the hit level, four-bit XOR folds of the VMID, the ASID and the region's VA bits, and the shared
   flag. A fold can only make a slot match more often, so it gives extra replays and never misses one.
+- Each walker compares its slots against its own registered copy of the invalidation's reduced key, kind and pulse,
+  loaded at acceptance like the central register, so a key recorded at the end of t is compared in t+1.
 - A core reset leaves every slot stale. At the end of the init that follows, every replay bit of every walker pulses
   for one cycle, in the cycle before the readies rise. A walker then abandons every walk in flight, including one whose
   lookup was accepted and got no response, and the recorded pointers that the reset lost need no replay of their own.
@@ -291,7 +293,7 @@ path                           outside     inside     notes
 =============================  ==========  =========  ===================================
 walker and fill inputs         530 ps      611 ps     hash before the queue
 walker, fill, replay outputs   530 ps      611 ps     from the launching register
-maintenance inputs             650 ps      491 ps     into the invalidation register only
+maintenance inputs             650 ps      491 ps     into the invalidation registers only
 maintenance outputs            530 ps      611 ps     our own budget, as the walker ports
 AHB-Lite in and out            1,000 ps    940 ps     at 500 MHz, 60 ps uncertainty
 TAP ``tdi`` and ``tms``        4,000 ps    15,400 ps  our own budget at 50 MHz
@@ -308,8 +310,38 @@ Estimated slow-corner budgets of the long paths, with the kit's RVT figures:
   About 780 ps, less the macros' early clock.
 - Return of the bank result across the length into the port register: launch 100 ps, wire about 250 ps with repeaters,
   select of the port's bank 60, setup, uncertainty and OCV 100. About 510 ps.
-- Replay: registered invalidation to 128 reduced-key compares and the port: launch 100 ps, fan-out 60, compare 80, wire
-  to the south pins 100. About 340 ps of the 611 ps output budget.
+- Replay: each walker's registered invalidation key to its 32 reduced-key compares and its pins. See below.
+
+The replay outputs have the tightest output path. The period of 1,176 ps less 35.3 ps of setup uncertainty and the 530
+ps outside leaves 610.7 ps from the clock of the launching register to the pin. The worst placed path of the RTL with
+one central key register used it as follows (SS, ideal clocks), and missed by 1.5 ps after routing (run ``signoff1``):
+
+======================================================  ========  ====================================
+step                                                    time      cells
+======================================================  ========  ====================================
+clock to output of the key register                     76 ps     the fold register's QN
+fan-out to the 128 slots across the block               218 ps    an inverter and four placement buffers
+slot compare                                            262 ps    seven cells
+output buffer and wire to the south edge                53 ps
+total                                                   609 ps    against 610.7 ps
+======================================================  ========  ====================================
+
+Each walker therefore registers its own copy of the reduced key, the one-hot kind and the pulse at acceptance, placed
+beside its 32 slots and its quarter of the south edge. Its fan-out is 32 slots within a quarter of the block instead
+of 128 across its 420 um, and the maintenance inputs, with 491 ps inside, reach four sets of registers. The slot terms
+that do not depend on the invalidation (a pointer is held, it is not shared, its level one-hot) are decoded at record
+time, and the OR with the all-ones replay comes last. We expect the path to split as follows, an estimate until the
+change is placed:
+
+======================================================  ========
+step                                                    time
+======================================================  ========
+clock to output of the walker's key register            76 ps
+fan-out to 32 slots within the quarter                  about 60 ps
+slot compare                                            about 260 ps
+output buffer and wire to the south edge                about 55 ps
+total                                                   about 450 ps of 610.7 ps
+======================================================  ========
 
 Sizes
 -----

@@ -144,6 +144,7 @@ module pwc #(
 
     // SIGNALS
     wire open;
+    wire mnt_accept;
     wire inval_pulse;
     wire [1:0] inval_op;
     wire [15:0] inval_vmid;
@@ -216,12 +217,8 @@ module pwc #(
     wire [3:0] port_busy;
     wire datapath_idle;
     wire fill_busy;
-    wire [3:0] inval_kind;
     wire upper_fill_hint;
     wire upper_fill_parity_hint;
-    wire [3:0] inval_vmid_fold;
-    wire [3:0] inval_asid_fold;
-    wire [11:0] inval_va_fold;
     wire bist_clear;
     wire bist_read;
     wire bist_write;
@@ -813,11 +810,11 @@ module pwc #(
         .record_asid(record_asid),
         .record_vmid(record_vmid),
         .record_shared(record_shared),
-        .inval_pulse(inval_pulse),
-        .inval_kind(inval_kind),
-        .inval_vmid_fold(inval_vmid_fold),
-        .inval_asid_fold(inval_asid_fold),
-        .inval_va_fold(inval_va_fold),
+        .mnt_accept(mnt_accept),
+        .mnt_op(mnt_op),
+        .mnt_vmid(mnt_vmid),
+        .mnt_asid(mnt_asid),
+        .mnt_va(mnt_va),
         .replay_all(replay_all),
         .replay(replay),
         .stale_walker(stale_walker),
@@ -873,15 +870,12 @@ module pwc #(
         .mnt_va(mnt_va),
         .mnt_ready(mnt_ready),
         .mnt_done(mnt_done),
+        .mnt_accept(mnt_accept),
         .inval_pulse(inval_pulse),
-        .inval_kind(inval_kind),
         .inval_op(inval_op),
         .inval_vmid(inval_vmid),
         .inval_asid(inval_asid),
         .inval_va(inval_va),
-        .inval_vmid_fold(inval_vmid_fold),
-        .inval_asid_fold(inval_asid_fold),
-        .inval_va_fold(inval_va_fold),
         .sweep_active(sweep_active),
         .sweep_read(sweep_read),
         .sweep_write(sweep_write),

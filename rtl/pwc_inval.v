@@ -12,17 +12,14 @@ module pwc_inval (
     input [47:21] mnt_va,
     output reg mnt_ready,
     output reg mnt_done,
+    output mnt_accept,
 
     // REGISTERED INVALIDATION
     output reg inval_pulse,
-    output reg [3:0] inval_kind,               // one-hot op, high with inval_pulse only
     output reg [1:0] inval_op,
     output reg [15:0] inval_vmid,
     output reg [15:0] inval_asid,
     output reg [47:21] inval_va,
-    output reg [3:0] inval_vmid_fold,
-    output reg [3:0] inval_asid_fold,
-    output reg [11:0] inval_va_fold,           // levels 2, 1, 0 from the top
 
     // SWEEP
     output reg sweep_active,
@@ -42,34 +39,17 @@ module pwc_inval (
 );
 
     // ACCEPTANCE
-    // The maintenance inputs reach only these registers, because their budget inside the block is short.
+    // The maintenance inputs reach only these registers and the walkers' copies of the reduced key, because their
+    // budget inside the block is short.
     wire accept = mnt_valid & mnt_ready;
 
-    // Reduced keys for the walk slots, folded ahead of the invalidation register
-    wire [3:0] mnt_vmid_fold;
-    wire [3:0] mnt_asid_fold;
-    wire [3:0] mnt_va_fold0;
-    wire [3:0] mnt_va_fold1;
-    wire [3:0] mnt_va_fold2;
-
-    pwc_key_fold u_mnt_fold (
-        .vmid(mnt_vmid),
-        .asid(mnt_asid),
-        .va(mnt_va),
-        .vmid_fold(mnt_vmid_fold),
-        .asid_fold(mnt_asid_fold),
-        .va_fold0(mnt_va_fold0),
-        .va_fold1(mnt_va_fold1),
-        .va_fold2(mnt_va_fold2)
-    );
+    assign mnt_accept = accept;
 
     always @(posedge clk) begin
         if (rst) begin
             inval_pulse <= 1'b0;
-            inval_kind <= 4'b0;
         end else begin
             inval_pulse <= accept;
-            inval_kind <= {4{accept}} & (4'b0001 << mnt_op);
         end
     end
 
@@ -79,9 +59,6 @@ module pwc_inval (
             inval_vmid <= mnt_vmid;
             inval_asid <= mnt_asid;
             inval_va <= mnt_va;
-            inval_vmid_fold <= mnt_vmid_fold;
-            inval_asid_fold <= mnt_asid_fold;
-            inval_va_fold <= {mnt_va_fold2, mnt_va_fold1, mnt_va_fold0};
         end
     end
 
