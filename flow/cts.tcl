@@ -503,7 +503,7 @@ close $file
 # The test inputs are freed for the electrical and hold repair, so that the
 # nets they drive and the scan paths are repaired too.
 unset_case_analysis [get_ports {scan_en test_mode}]
-repair_design -slew_margin $slew_margin
+repair_design -slew_margin $slew_margin -max_wire_length $max_wire_length
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -setup_margin $clock_setup_margin
 source flow/hold_margin.tcl

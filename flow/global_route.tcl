@@ -64,7 +64,7 @@ estimate_parasitics -global_routing
 # As after the tree, the test inputs are freed for the electrical and hold
 # repair. The cells that repair moves or adds are routed again incrementally.
 unset_case_analysis [get_ports {scan_en test_mode}]
-repair_design -slew_margin $slew_margin
+repair_design -slew_margin $slew_margin -max_wire_length $max_wire_length
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -setup_margin $route_setup_margin
 unset_case_analysis [get_ports {scan_en test_mode}]

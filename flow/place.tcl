@@ -29,7 +29,7 @@ estimate_parasitics -placement
 # tree. The test inputs are freed for the electrical repair, since the
 # functional case analysis hides the nets they drive to every clock gate.
 unset_case_analysis [get_ports {scan_en test_mode}]
-repair_design -slew_margin $slew_margin
+repair_design -slew_margin $slew_margin -max_wire_length $max_wire_length
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -setup_margin $setup_margin
 

@@ -83,7 +83,10 @@ set clock_setup_margin 10
 set clock_hold_margin 15
 set port_hold_extra 10
 set hold_uncertainty 8
+# Fill data and sweep selects fan out across the block from one driver; a
+# 170 um branch behind a BUFx2 came out at 344 ps of slew (run outline1).
 set slew_margin 15
+set max_wire_length 150
 
 # ROUTING
 # Clock nets stay on M4 and up, where the tree's wire was estimated. The
