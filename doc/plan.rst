@@ -251,8 +251,14 @@ within 30 um. Around it we set these targets, which our clock check reads at SS,
 - A clock gate whose registers come out early gets delay buffers ahead of it until they are within 10 ps of the free
   registers' mean.
 - The macros hang on a spine of their own along the south edge of the macro row. It taps the tree where each macro's
-  clock leads the mean arrival at the registers that feed it by about 80 ps at SS (60 to 110 ps accepted). The lead
-  covers the macros' 50 ps of hold without delay chains on their inputs, and the setup into them has the room.
+  clock leads the mean arrival at the registers that feed it by 80 ps at SS, which covers the macros' 50 ps of hold
+  without delay chains on their inputs.
+- Each macro's lead is then aimed from the paths that it meets. A later macro clock gives the write data, address and
+  enables more time and the read path into the registers less, so a macro is delayed by half the difference between
+  the worst setup slack at its inputs and at its outputs. The delay stops where the inputs would keep less than 25 ps
+  of hold before repair, which is the repair margin of 15 ps and 10 ps more for what routing takes from hold. The
+  tree stage writes each aimed lead, measured against the mean of all ``core_clk`` registers, and our clock check
+  holds the lead on the final layout to within 15 ps of it at SS.
 - ``ahb_clk`` and ``tck`` get delay buffers at their roots until their registers meet the mean arrival of
   ``core_clk``, since ``shift`` runs all three from one tester clock.
 - Clock pin slew is at most 60 ps at TT.
