@@ -176,26 +176,27 @@ banks a bank is idle in about two cycles of three, so a fill rarely waits that l
 The sustained random-VA workload, run by the bench as ``test=workload``:
 
 - Four walkers. Each starts a walk whenever one of its 32 slots is free, with one lookup per cycle at most.
-- Each walk looks up level 2, in VMID 1 with one of four ASIDs. Each ASID has a hot set of 64 consecutive 2 MB
-  regions (a 128 MB heap) at a 1 GB-aligned base of its own inside its two 512 GB regions, 256 regions in all. With
-  probability 15/16 the walk's VA lies in a hot region picked uniformly. Otherwise it lies in a 2 MB region picked
-  uniformly in the two 512 GB regions of a random ASID.
+- Each walk looks up level 2, in VMID 1 with one of four ASIDs. Each ASID has two adjacent 512 GB regions and a hot
+  set of 64 consecutive 2 MB regions (a 128 MB heap) at a 1 GB-aligned base in the first of them, 256 regions in all.
+  With probability 15/16 the walk's VA lies in a hot region picked uniformly. Otherwise it lies in a 2 MB region
+  picked uniformly in the two 512 GB regions of a random ASID.
+- The regions and hot-set bases are drawn at random. The run measures 128 draws, fixed by the seed. Each starts from an
+  empty cache (an invalidation of all entries), warms up for 2,000 cycles and is measured for 2,000.
 - After the response, the walk reads one descriptor for each level below the pointer that it got, down to and
   including the level-3 leaf, 20 cycles each. It then offers a fill for every level-0 to level-2 pointer that it read,
   and ends when all its fills are accepted.
-- The window starts after 2,000 cycles of warm-up and lasts 8,000 cycles. ``lookups_per_cycle`` is the number of lookups
-  accepted in the window divided by its length.
+- ``lookups_per_cycle`` is the mean over the draws of the lookups accepted in the draw's window divided by its length.
+  ``lookups_per_cycle_worst_draw`` is the lowest draw, reported without a limit.
 
 The hot set stands for the working sets of four processes, whose pages cluster in a few regions as heaps and stacks do.
-It needs 256 level-2 entries, four level-1 entries and a few level-0 entries, a quarter of the banks' 1,024 ways. The
-four bases are chosen so that the hot sets fall into different row groups of the bank hash, that is with distinct
-values of ``(VA[38:30] ^ VA[47:39])[8:6]``. Two hot sets in one row group would put four hot entries into rows of two
-ways, a harder workload that we do not claim to meet. A hot walk that hits reads only the leaf, about 26 cycles in all.
-A cold walk misses at levels 1 and 2 and brings two bank fills. Once warm, the fill rate is set by the cold walks
-(0.125 bank fills per lookup) and by the hot entries that their fills evict, about as much again, so about a quarter of
-a bank fill per lookup. An earlier version scattered
-the hot regions one to a 1 GB region. It needed 288 bank entries in random rows and, with one fill port, settled at
-2.25 lookups per cycle with 0.36 bank fills per lookup.
+It needs 256 level-2 entries, four level-1 entries and a few level-0 entries, a quarter of the banks' 1,024 ways. A
+64-region hot set from a 1 GB-aligned base takes one row in each bank for eight rows, the row group given by bits 8:6
+of ``VA[47:39] ^ VA[38:30]``. Since the bank hash is linear in the VA, two hot sets share either all of their rows or
+none. With four random bases some pair shares a row group in 59% of draws, and such a row holds two hot entries in its
+two ways. The figure therefore spreads widely from draw to draw (a standard deviation of about 0.5), and the mean over
+128 draws is good to about 0.05. A hot walk that hits reads only the leaf, about 26 cycles in all. A cold walk misses
+at levels 1 and 2 and brings two bank fills, 0.125 bank fills per lookup once warm. The hot entries that cold fills
+evict add about as much again when no row group is shared, and more than twice that when one is.
 
 Bench figures
 -------------

@@ -27,7 +27,8 @@ for each test::
 ``+seed`` selects the random streams. The bench keeps its own generators, so a
 run repeats whatever the simulator does with ``$urandom``. It writes no file,
 uses no DPI and never looks inside ``dut``. A watchdog ends a run after 250 us
-of simulated time. The ten runs below take about 4 s together.
+of simulated time, and the workload after 800 us. The workload takes about
+14 s and the other nine runs about 4 s together.
 
 Runs
 ----
@@ -38,7 +39,8 @@ Runs
    * - plusargs
      - what it checks
    * - ``+test=workload``
-     - the sustained workload below, ``lookups_per_cycle`` at least 2.5, hit rate and fill rate
+     - the sustained workload below over 128 draws of its bases, ``lookups_per_cycle`` (the mean) at least
+       2.5, ``lookups_per_cycle_worst_draw``, hit rate and fill rate of each draw
    * - ``+test=peak``
      - four walkers on disjoint banks, ``peak_lookups_per_cycle`` at least 4.0, ``hit_latency_cycles`` at most 6
    * - ``+test=inval``
@@ -177,37 +179,13 @@ The workload is the one of the specification (Throughput and the sustained
 workload). The bench fixes what the specification leaves open as follows.
 
 - VMID 1 and the four ASIDs 0x0100, 0x0111, 0x0122 and 0x0133. ASID a
-  (0 to 3) owns the two 512 GB regions whose ``VA[47:39]`` is 0x40 + 0x20a and
-  the one above it, so eight level-0 pointers are in use.
-- The hot set of ASID a is the 64 consecutive 2 MB regions from the start of
-  the 1 GB region 128a of its first 512 GB region. These bases put the four
-  hot sets into four different row groups of the bank hash, as the
-  specification requires.
-
-.. list-table::
-   :header-rows: 1
-
-   * - ASID
-     - 512 GB regions (``VA[47:39]``)
-     - 1 GB region of the hot set (``VA[38:30]``)
-     - row group (bits 8:6 of ``VA[47:39] ^ VA[38:30]``)
-   * - 0x0100
-     - 0x40, 0x41
-     - 0x000
-     - 1
-   * - 0x0111
-     - 0x60, 0x61
-     - 0x080
-     - 3
-   * - 0x0122
-     - 0x80, 0x81
-     - 0x100
-     - 6
-   * - 0x0133
-     - 0xA0, 0xA1
-     - 0x180
-     - 4
-
+  (0 to 3) owns a 512 GB region drawn at random (``VA[47:39]``) and the one
+  above it, so eight level-0 pointers are in use.
+- The hot set of ASID a is the 64 consecutive 2 MB regions from the start of a
+  1 GB region drawn at random (``VA[38:30]``) in its first 512 GB region.
+- The run measures 128 draws of these bases. Draw d takes them from a hash of
+  the seed and d, so the list is the same in every run of a seed. Two ASIDs
+  may draw the same regions.
 - A walk picks a hot region uniformly with probability 15/16. Otherwise it
   picks one of the four ASIDs and a 2 MB region uniformly over that ASID's
   two 512 GB regions.
@@ -227,43 +205,85 @@ workload). The bench fixes what the specification leaves open as follows.
   which their walks read them, and each stays offered until it is accepted.
 - The slot is free again in the cycle after the walk's last fill was accepted.
 
-The bench warms the cache for 2,000 cycles and then measures for 8,000. It
-prints beside the figure the hit rate (all hits, and level-2 hits), fills and
-bank fills per lookup and per cycle, the share of walker cycles in which a
-lookup waited on a low ready, the share of cycles in which a fill was offered
-and in which it waited on a low ``fill_ready``, the mean cycles from the end of
-a walk's reads to the acceptance of its fills, and the mean number of walks in
-flight. The window's start and end times are printed too, for the power run.
+Each draw starts with an invalidation of all entries while the walkers are
+idle, warms the cache for 2,000 cycles, measures for 2,000 and lets every walk
+end. ``lookups_per_cycle`` is the mean of the 128 draws and
+``lookups_per_cycle_worst_draw`` the lowest. For each draw the bench prints its
+bases, the row group of each hot set and of its level-1 entry, the number of
+hot-set pairs that share a row group, and then the figure, the level-2 hit
+rate, the share of hot lookups that missed at level 2, bank fills per lookup
+and per cycle, the share of cycles in which a fill was offered and in which it
+waited on a low ``fill_ready``, the mean cycles from the end of a walk's reads
+to the acceptance of its fills, the share of walker cycles in which a lookup
+waited on a low ready, and the mean number of walks in flight. The same
+counters are printed over all windows at the end.
+
+The activity for power comes from one draw, the one whose figure is nearest
+the mean. The bench prints its window as ``workload_power_from_ns`` and
+``workload_power_to_ns``, and the sign-off configuration names these two
+figures as the power window.
 
 A 64-region hot set from a 1 GB-aligned base takes one row in each bank for
-eight rows, given by bits 8:6 of ``VA[47:39] ^ VA[38:30]``. An earlier version
-of this bench placed the hot sets at 1 GB regions a + 1, so two hot sets shared
-each group of rows and every hot row held two hot entries in its two ways. A
-cold fill into such a row evicts one of them, and the refill evicts the other
-half of the time, since the replacement toggle does not know which way is hot.
-That run (``bench1`` in the runs table) measured 2.196 lookups per cycle with
-0.370 bank fills per lookup and the fill port busy in every cycle. The
-specification now requires the hot sets in distinct row groups. With the bases
-above the run measured:
+eight rows, the row group given by bits 8:6 of ``VA[47:39] ^ VA[38:30]``. The
+bank hash is linear in the VA, so two hot sets share all of their rows or none.
+A shared row holds two hot entries in its two ways. A cold fill into it evicts
+one of them, and the refill evicts the other half of the time, since the
+replacement toggle does not know which way is hot. Even in a row with one hot
+entry a cold fill evicts it half of the time. The draws spread accordingly.
+Run ``bench3`` (seed 1) measured:
 
 .. list-table::
    :header-rows: 1
 
-   * - figure
-     - seed 1
-     - seed 2
-   * - ``lookups_per_cycle``
-     - 2.647
-     - 2.602
-   * - level-2 hit rate
-     - 0.878
-     - 0.874
-   * - bank fills per lookup, per cycle
-     - 0.240, 0.635
-     - 0.248, 0.646
+   * - hot-set pairs sharing a row group
+     - draws
+     - ``lookups_per_cycle``, mean (range)
+     - hot lookups missing
+     - bank fills per lookup
+     - fill port offered
+     - fill wait (cycles)
+   * - 0
+     - 58
+     - 3.150 (2.763 to 3.245)
+     - 0.048
+     - 0.210
+     - 0.865
+     - 29.3
+   * - 1
+     - 60
+     - 2.494 (2.123 to 2.881)
+     - 0.096
+     - 0.299
+     - 1.000
+     - 119.2
+   * - 2
+     - 4
+     - 1.984 (1.657 to 2.233)
+     - 0.137
+     - 0.383
+     - 1.000
+     - 158.9
+   * - 3 (three hot sets in one group)
+     - 6
+     - 1.195 (1.149 to 1.236)
+     - 0.294
+     - 0.674
+     - 1.000
+     - 199.6
+   * - all
+     - 128
+     - 2.714 (1.149 to 3.245)
+     - 0.075
+     - 0.261
+     - 0.939
+     - 87.0
 
-Seed 1 is the run that sign-off takes (``test=workload``); seed 2 was run by
-hand once and is not part of the bench's runs.
+The draws have a standard deviation of 0.50, so the mean of 128 is good to
+about 0.044 (one standard error). Runs of seeds 2 and 3 by hand over an
+80-draw version of the run gave means of 2.670 and 2.591 against 2.713 for
+seed 1. Those runs are not part of the bench. Once the fill port is offered in
+every cycle, walks wait for their fills, the 128 slots fill up and the
+walkers stall, so the figure falls faster than the hit rate.
 
 Walker model
 ------------

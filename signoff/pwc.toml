@@ -80,9 +80,12 @@ model = ["tb/fakeram7_64x256.v"]
 name = "fakeram7_256x32"
 model = ["tb/fakeram7_256x32.v"]
 
+# the window of one draw, the one nearest the workload's average
 [power]
 mode = "func"
 workload = "test=workload"
+from_ns = "workload_power_from_ns"
+to_ns = "workload_power_to_ns"
 
 # scan flops, chains and lockup latches come in at floorplan and placement
 [[inserted]]

@@ -439,6 +439,7 @@ module pwc_tb;
     bit [15:0] asid;
     bit [15:0] vmid;
     bit        global_entry;
+    bit        hot;
     bit [35:0] ptr [3];
   } slot_t;
 
@@ -476,6 +477,8 @@ module pwc_tb;
   longint    measure_fill_held = 0;
   longint    measure_fill_wait = 0;
   longint    measure_walks_busy = 0;
+  longint    measure_hot_responses = 0;
+  longint    measure_hot_misses = 0;
   int        measure_max_latency = 0;
   int        measure_min_latency = 1000;
 
@@ -587,6 +590,7 @@ module pwc_tb;
     slots[w][s].reading = 0;
     slots[w][s].fills_pending = 0;
     slots[w][s].global_entry = 0;
+    slots[w][s].hot = 0;
     case (mode)
       MODE_WORKLOAD: begin
         slots[w][s].want = 2'd2;
@@ -597,6 +601,7 @@ module pwc_tb;
           int a;
           i = random_below(STREAM_WALK, 256);
           a = i / 64;
+          slots[w][s].hot = 1;
           slots[w][s].asid = workload_asid[a];
           slots[w][s].va = {workload_region[a], hot_gigabyte[a], 9'(i % 64)};
         end else begin
@@ -691,6 +696,11 @@ module pwc_tb;
         end else begin
           int s;
           s = r.walk;
+          if (measuring && slots[w][s].hot) begin
+            measure_hot_responses++;
+            if (!(r.hit && r.level == 2'd2))
+              measure_hot_misses++;
+          end
           slots[w][s].waiting = 0;
           if (slots[w][s].abandoned)
             free_slot_if_done(w, s);
@@ -1372,6 +1382,9 @@ module pwc_tb;
 
   // FIGURES AND END
   real figure_lookups = -1.0;
+  real figure_lookups_worst = -1.0;
+  longint figure_power_from = -1;
+  longint figure_power_to = -1;
   real figure_peak = -1.0;
   int  figure_hit_latency = -1;
   int  figure_replay_latency = -1;
@@ -1383,6 +1396,12 @@ module pwc_tb;
     scoreboard.report();
     if (figure_lookups >= 0.0)
       $display("FIGURE lookups_per_cycle %0.3f", figure_lookups);
+    if (figure_lookups_worst >= 0.0)
+      $display("FIGURE lookups_per_cycle_worst_draw %0.3f", figure_lookups_worst);
+    if (figure_power_from >= 0) begin
+      $display("FIGURE workload_power_from_ns %0d", figure_power_from);
+      $display("FIGURE workload_power_to_ns %0d", figure_power_to);
+    end
     if (figure_peak >= 0.0)
       $display("FIGURE peak_lookups_per_cycle %0.3f", figure_peak);
     if (figure_hit_latency >= 0)
@@ -1402,22 +1421,19 @@ module pwc_tb;
     $finish;
   endtask
 
+  // The workload's draws run longer than every other test.
   initial begin
-    #(250000.0);
-    bench_error("watchdog: run longer than 250 us");
+    #(1.0);
+    #((test_name == "workload") ? 800000.0 : 250000.0);
+    bench_error("watchdog: run too long");
     finish_run();
   end
 
   // ADDRESS SETS
   task automatic build_address_sets();
-    // ASID a owns the 512 GB regions 0x40 + 0x20a and the one above it, and its
-    // hot set starts at the 1 GB region 128a of the first, so that the four hot
-    // sets fall into different row groups of the bank hash
-    for (int a = 0; a < 4; a++) begin
+    // the workload draws its regions for each window
+    for (int a = 0; a < 4; a++)
       workload_asid[a] = 16'h0100 + 16'h0011 * a;
-      workload_region[a] = 9'h040 + 9'h020 * a;
-      hot_gigabyte[a] = 9'(128 * a);
-    end
     for (int w = 0; w < 4; w++)
       for (int i = 0; i < 16; i++) begin
         bit [8:0] h;
@@ -1490,26 +1506,130 @@ module pwc_tb;
   end
 
   // WORKLOAD
+  // Each draw places the regions and hot sets of the four ASIDs at random from
+  // the seed, starts from an empty cache and measures its own window after the
+  // warm-up.
+  localparam int WORKLOAD_DRAWS = 128;
+  localparam int WORKLOAD_WARM_UP = 2000;
+  localparam int WORKLOAD_WINDOW = 2000;
+
+  function automatic void draw_workload_bases(int draw);
+    for (int a = 0; a < 4; a++) begin
+      longint unsigned h;
+      h = mix(64'h3c6e_f372_0000_0000 + longint'(seed) * 1024 + longint'(draw) * 4 + a);
+      workload_region[a] = h[8:0];
+      hot_gigabyte[a] = h[40:32];
+    end
+  endfunction
+
+  // A hot set's 64 level-2 entries fill the eight rows of one row group in every bank.
+  function automatic bit [2:0] hot_row_group(int a);
+    bit [8:0] h;
+    h = bank_hash(2'd2, {workload_region[a], hot_gigabyte[a], 9'h0});
+    return h[8:6];
+  endfunction
+
   task automatic test_workload();
-    int warm_up;
-    int window;
-    longint start_ns;
-    warm_up = 2000;
-    window = 8000;
-    mode = MODE_WORKLOAD;
+    real    figures [WORKLOAD_DRAWS];
+    longint from_ns [WORKLOAD_DRAWS];
+    longint to_ns [WORKLOAD_DRAWS];
+    real    sum;
+    int     worst;
+    int     typical;
+    int     done_cycles;
+    sum = 0.0;
+    worst = 0;
+    typical = 0;
     read_cycles = 20;
-    walkers_on = 1;
-    wait_cycles(warm_up);
-    measuring = 1;
-    start_ns = longint'($realtime);
-    wait_cycles(window);
-    measuring = 0;
-    $display("workload window from %0d ns to %0d ns", start_ns, longint'($realtime));
-    stop_walkers();
-    figure_lookups = real'(measure_lookups) / real'(measure_cycles);
+
+    for (int d = 0; d < WORKLOAD_DRAWS; d++) begin
+      longint lookups;
+      longint responses;
+      longint l2_hits;
+      longint hot_responses;
+      longint hot_misses;
+      longint fills;
+      longint bank_fills;
+      longint offered;
+      longint held;
+      longint wait_sum;
+      longint stalls;
+      longint walks_busy;
+      int     shared_pairs;
+      string  groups;
+
+      // bases and their row groups
+      draw_workload_bases(d);
+      shared_pairs = 0;
+      groups = "";
+      for (int a = 0; a < 4; a++) begin
+        bit [8:0] level1_hash;
+        level1_hash = bank_hash(2'd1, {workload_region[a], hot_gigabyte[a], 9'h0});
+        groups = {groups, $sformatf(" %0d/%0d", hot_row_group(a), level1_hash[8:6])};
+        for (int b = a + 1; b < 4; b++)
+          if (hot_row_group(a) == hot_row_group(b))
+            shared_pairs++;
+      end
+
+      invalidate(2'd3, 16'h0, 16'h0, 27'h0, done_cycles);
+      mode = MODE_WORKLOAD;
+      walkers_on = 1;
+      wait_cycles(WORKLOAD_WARM_UP);
+
+      // window
+      lookups = measure_lookups;
+      responses = measure_responses;
+      l2_hits = measure_l2_hits;
+      hot_responses = measure_hot_responses;
+      hot_misses = measure_hot_misses;
+      fills = measure_fills;
+      bank_fills = measure_bank_fills;
+      offered = measure_fill_offered;
+      held = measure_fill_held;
+      wait_sum = measure_fill_wait;
+      stalls = measure_stalls;
+      walks_busy = measure_walks_busy;
+      measuring = 1;
+      from_ns[d] = longint'($realtime);
+      wait_cycles(WORKLOAD_WINDOW);
+      measuring = 0;
+      to_ns[d] = longint'($realtime);
+      stop_walkers();
+
+      lookups = measure_lookups - lookups;
+      responses = measure_responses - responses;
+      figures[d] = real'(lookups) / real'(WORKLOAD_WINDOW);
+      sum += figures[d];
+      if (figures[d] < figures[worst])
+        worst = d;
+      $display("workload draw %0d: regions %h %h %h %h, hot 1 GB %h %h %h %h, row groups (level 2/level 1)%s, shared pairs %0d",
+               d, workload_region[0], workload_region[1], workload_region[2], workload_region[3],
+               hot_gigabyte[0], hot_gigabyte[1], hot_gigabyte[2], hot_gigabyte[3], groups, shared_pairs);
+      $display("workload draw %0d: lookups per cycle %0.3f, level-2 hits %0.3f, hot misses %0.3f, bank fills %0.3f per lookup %0.3f per cycle, fill port offered %0.3f held %0.3f wait %0.1f, ready low %0.3f, walks %0.1f",
+               d, figures[d], real'(measure_l2_hits - l2_hits) / real'(responses),
+               real'(measure_hot_misses - hot_misses) / real'(measure_hot_responses - hot_responses),
+               real'(measure_bank_fills - bank_fills) / real'(lookups),
+               real'(measure_bank_fills - bank_fills) / real'(WORKLOAD_WINDOW),
+               real'(measure_fill_offered - offered) / real'(WORKLOAD_WINDOW),
+               real'(measure_fill_held - held) / real'(WORKLOAD_WINDOW),
+               real'(measure_fill_wait - wait_sum) / real'(measure_fills - fills),
+               real'(measure_stalls - stalls) / real'(4 * WORKLOAD_WINDOW),
+               real'(measure_walks_busy - walks_busy) / real'(WORKLOAD_WINDOW));
+    end
+
+    // Power takes the window of the draw nearest the average.
+    figure_lookups = sum / WORKLOAD_DRAWS;
+    figure_lookups_worst = figures[worst];
+    for (int d = 0; d < WORKLOAD_DRAWS; d++)
+      if ((figures[d] - figure_lookups) ** 2 < (figures[typical] - figure_lookups) ** 2)
+        typical = d;
+    figure_power_from = from_ns[typical];
+    figure_power_to = to_ns[typical];
+    $display("workload %0d draws of %0d cycles, worst draw %0d, power window from draw %0d, %0d ns to %0d ns",
+             WORKLOAD_DRAWS, WORKLOAD_WINDOW, worst, typical, from_ns[typical], to_ns[typical]);
     $display("workload lookups %0d in %0d cycles", measure_lookups, measure_cycles);
-    $display("workload hit rate %0.3f (level 2 %0.3f)", real'(measure_hits) / real'(measure_responses),
-             real'(measure_l2_hits) / real'(measure_responses));
+    $display("workload hit rate %0.3f (level 2 %0.3f), hot misses %0.3f", real'(measure_hits) / real'(measure_responses),
+             real'(measure_l2_hits) / real'(measure_responses), real'(measure_hot_misses) / real'(measure_hot_responses));
     $display("workload fills per lookup %0.3f (bank fills %0.3f), per cycle %0.3f (bank fills %0.3f)",
              real'(measure_fills) / real'(measure_lookups), real'(measure_bank_fills) / real'(measure_lookups),
              real'(measure_fills) / real'(measure_cycles), real'(measure_bank_fills) / real'(measure_cycles));
