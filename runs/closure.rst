@@ -1,0 +1,53 @@
+Closure runs
+============
+
+These runs take the design to the outline at 53% utilization and close the violation classes that ``signoff2`` left
+open. Every run is at 8 threads.
+
+outline1
+--------
+
+The frozen RTL (synthesis of ``next1``) placed at the new outline, with the flow changes of this round: the core sized
+from the cell growth that ``route3`` measured (1.15 times the synthesized area, in place of 1.25), the macro lead aimed
+per macro, and a global hold margin of 25 ps at the tree. The floorplan gave a core of 417.96 x 104.49 um::
+
+    Cells 9018 um2, macros 12800 um2, core 417.96 x 104.49 um
+    wns max 0.00
+    Utilization 51.7% (22596 of 43673 um2)
+    place11557/A                          320.00  344.45  -24.45 (VIOLATED)
+
+Placement met setup, and the replay outputs had 1.7 ps left. The one slew violation sat on a branch of the fill data
+bus, a BUFx2 driving 31 fF of wire over 170 um to two banks. The hold repair at the tree found 10,431 endpoints under
+its 25 ps margin, against 3,515 under 15 ps in ``next1``. We stopped the run there.
+
+What followed:
+
+- Repair now splits wires longer than 150 um and keeps a 15 ps slew margin.
+- The hold margin stays 15 ps, and only paths from input ports and between clocks get 10 ps more. That is where
+  routing took hold away in ``signoff1``.
+- The shift-mode hold repair now holds the scan flops' enables, as the reports do. Before, it left 840 gated registers
+  untimed.
+
+The aimed leads came out 14 to 42 ps below the 80 ps spine, because the banks' input slack was the short side. The
+bound that keeps the inputs' hold added 10 ps for routing.
+
+cts3
+----
+
+The first change after freeze (each bank's own copy of the invalidation key) at the same settings. The core grew to
+420.12 x 105.03 um (cells 9,186 um2), and placement met setup with 51.6% utilization. We stopped the run during the
+tree's hold repair, when the second change (per-walker replay keys) was ready.
+
+close1
+------
+
+Both changes after freeze, with every flow change above. Core 420.12 x 105.03 um in a die of 424.44 x 109.35 um
+(46,413 um2, inside the locked goal of 45,200 to 46,500 um2)::
+
+    Cells 9220 um2, macros 12800 um2, core 420.12 x 105.03 um
+    wns max 0.00
+    Utilization 51.7% (22820 of 44125 um2)
+    SLVT share 3.7% of 68548 cells
+
+Placement had no slew violation left, and the replay outputs' slack rose from 1.7 ps to 49.2 ps
+(``wlk0_replay[3]``). The write data of bank 1 was the closest macro input, at +43.7 ps.
