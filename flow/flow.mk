@@ -87,15 +87,16 @@ PWC_PLATFORM := $(FLOW_HOME)/platforms/asap7
 PWC_STAGE_TIMING = $(foreach mode,$(PWC_MODES),$(foreach corner,$(PWC_CORNERS),$(PWC_BUILD)/reports/$(1)_timing_$(mode)_$(corner).txt))
 PWC_STAGE_CLOCKS = $(foreach mode,$(PWC_MODES),$(foreach corner,$(PWC_VIEW_CORNERS),$(PWC_BUILD)/reports/$(1)_clocks_$(mode)_$(corner).txt))
 PWC_HANDOFF := $(PWC_BUILD)/handoff
-PWC_HANDOFF_VIEWS := $(PWC_HANDOFF)/pwc.gds $(PWC_HANDOFF)/pwc.lef $(PWC_HANDOFF)/pwc.v $(PWC_HANDOFF)/pwc.spef \
-  $(foreach corner,$(PWC_VIEW_CORNERS),$(PWC_HANDOFF)/pwc_$(corner).lib) \
-  $(foreach mode,$(PWC_MODES),$(PWC_HANDOFF)/pwc_$(mode).sdc)
+PWC_HANDOFF_MODELS := $(PWC_HANDOFF)/pwc.lef $(foreach corner,$(PWC_VIEW_CORNERS),$(PWC_HANDOFF)/pwc_$(corner).lib)
+PWC_HANDOFF_SDC := $(foreach mode,$(PWC_MODES),$(PWC_HANDOFF)/pwc_$(mode).sdc)
+PWC_HANDOFF_VIEWS := $(PWC_HANDOFF)/pwc.gds $(PWC_HANDOFF)/pwc.v $(PWC_HANDOFF)/pwc.spef $(PWC_HANDOFF_MODELS) \
+  $(PWC_HANDOFF_SDC)
 PWC_GDS := $(wildcard $(PWC_PLATFORM)/gds/asap7sc7p5t_28_[LR]_*.gds $(PWC_PLATFORM)/gds/asap7sc7p5t_28_SL_*.gds \
   $(PWC_PLATFORM)/gds/fakeram*.gds)
 PWC_LEFS := $(PWC_PLATFORM)/lef/asap7_tech_1x_201209.lef $(wildcard $(PWC_PLATFORM)/lef/asap7sc7p5t_28_[LR]_1x_*.lef \
   $(PWC_PLATFORM)/lef/asap7sc7p5t_28_SL_1x_*.lef) $(PWC_PLATFORM)/lef/fakeram7_64x256.lef $(PWC_PLATFORM)/lef/fakeram7_256x32.lef
 
-.PHONY: cts route eco finish handoff
+.PHONY: cts route eco finish handoff views check_views
 
 cts: $(PWC_BUILD)/cts.odb $(PWC_BUILD)/reports/cts_timing.txt $(call PWC_STAGE_CLOCKS,cts)
 route: $(PWC_BUILD)/route.odb
@@ -169,6 +170,8 @@ $(PWC_BUILD)/reports/final_clocks_%.txt: $(PWC_BUILD)/final.odb flow/clock_repor
 # HAND-OFF VIEWS
 # Each timing model and each constraint file is written in a session of its
 # own, so that one corner's or mode's figures cannot leak into another's.
+# ASAP7 has one set of extraction rules, so the parasitics are the same at
+# every corner and one SPEF serves SS, TT and FF.
 $(PWC_HANDOFF)/pwc.gds: $(PWC_BUILD)/final.gds
 	mkdir -p $(PWC_HANDOFF)
 	cp $< $@
@@ -191,6 +194,17 @@ $(PWC_HANDOFF)/pwc_%.sdc: $(PWC_BUILD)/final.odb flow/views.tcl $(PWC_SDC) $(PWC
 	mkdir -p $(PWC_HANDOFF)
 	$(PWC_ENV) VIEW=constraints MODE=$* $(OPENROAD) flow/views.tcl > $(PWC_BUILD)/logs/view_constraints_$*.log 2>&1 \
 	  || (tail -20 $(PWC_BUILD)/logs/view_constraints_$*.log; exit 1)
+
+# The abstract and the timing models are committed under views/, and
+# sign-off compares them with the ones that make handoff builds
+views: $(PWC_HANDOFF_MODELS)
+	cp $^ views/
+
+# Ports of the RTL against the abstract, the models and the constraints:
+# names, directions, widths, pin edges and layers, supply pins and
+# obstructions, and each model's port timing against the inside budgets
+check_views: $(PWC_HANDOFF_MODELS) $(PWC_HANDOFF_SDC) flow/check_views.py $(DESIGN_JSON) $(SIGNOFF_CONFIG)
+	python3 flow/check_views.py $(DESIGN_JSON) $(SIGNOFF_CONFIG) $(PWC_HANDOFF_MODELS) $(PWC_HANDOFF_SDC)
 
 .PHONY: final_floorplan final_scan final_clocks
 
