@@ -198,6 +198,7 @@ $(PWC_HANDOFF)/pwc_%.sdc: $(PWC_BUILD)/final.odb flow/views.tcl $(PWC_SDC) $(PWC
 # The abstract and the timing models are committed under views/, and
 # sign-off compares them with the ones that make handoff builds
 views: $(PWC_HANDOFF_MODELS)
+	mkdir -p views
 	cp $^ views/
 
 # Ports of the RTL against the abstract, the models and the constraints:

@@ -72,6 +72,15 @@ modes = ["shift"]
 input_ns = [0.0, 1.0]
 output_ns = [0.0, 1.0]
 
+# hand-off views, written by make handoff and committed by make views
+[[rebuilt]]
+committed = "views/pwc.lef"
+built = "build/pwc/handoff/pwc.lef"
+
+[[rebuilt]]
+committed = "views/pwc_*.lib"
+built = "build/pwc/handoff/pwc_*.lib"
+
 [[macro]]
 name = "fakeram7_64x256"
 model = ["tb/fakeram7_64x256.v"]
