@@ -1873,16 +1873,25 @@ module pwc_tb;
     end
   endtask
 
-  // Level-2 VA fold of the reduced slot key, and a VA of the same bank row
-  // moved to a wanted fold.
-  function automatic bit [3:0] va_fold(bit [26:0] va);
+  // VA fold of the reduced slot key at one level, over the VA bits above the
+  // level's granule as the entry's tag holds them.
+  function automatic bit [3:0] va_fold(bit [1:0] level, bit [26:0] va);
     bit [27:0] bits;
     bit [3:0] fold;
-    bits = {va, 1'b0};
+    bits = {tag_mask(level, va), 1'b0};
     fold = 4'h0;
     for (int n = 0; n < 7; n++)
       fold = fold ^ bits[4 * n +: 4];
     return fold;
+  endfunction
+
+  // Each nibble moved lies above its level's granule and below the one above,
+  // so the three folds are set one after the other.
+  function automatic bit [26:0] va_with_folds(bit [26:0] va, bit [3:0] fold0, bit [3:0] fold1, bit [3:0] fold2);
+    va[22:19] = va[22:19] ^ va_fold(2'd0, va) ^ fold0;
+    va[14:11] = va[14:11] ^ va_fold(2'd1, va) ^ fold1;
+    va[6:3] = va[6:3] ^ va_fold(2'd2, va) ^ fold2;
+    return va;
   endfunction
 
   function automatic bit [3:0] id_fold(bit [15:0] id);
@@ -1893,28 +1902,40 @@ module pwc_tb;
   // invalidation that removes it comes. The eight other slots of each walker
   // keep looking up a shared entry of another VMID through the acceptance
   // cycle, so each slot's recorded key must stay as recorded while other
-  // slots record. The rounds use by-ASID and by-VA, with identifier and VA
-  // folds of all zeros and all ones, each with both sets of eight slots.
+  // slots record. The rounds hold pointers of level 2, 1 and 0 and use by-ASID
+  // and by-VA, with identifier and VA folds of all zeros and all ones, each
+  // with both sets of eight slots. The VA's folds at the two other levels are
+  // the complement of its own, so a level select in the compare that adds or
+  // drops a bit of another level's fold loses a replay.
   task automatic test_replay_every_slot();
-    for (int round = 0; round < 8; round++) begin
+    for (int round = 0; round < 24; round++) begin
+      bit [1:0] level;
       bit [1:0] op;
       bit [15:0] vmid;
       bit [15:0] asid;
       bit [26:0] va;
       bit [3:0] fold;
+      bit [3:0] folds [3];
+      level = 2'(2 - round / 8);
       fold = round[1] ? 4'hF : 4'h0;
       op = round[2] ? 2'd2 : 2'd0;
       vmid = 16'h1221 ^ {12'h0, fold};
       asid = 16'hC35A ^ {12'h0, fold};
-      va = {9'h1E1, 9'h0E2, 9'h1E3};
-      va[6:3] = va[6:3] ^ va_fold(va) ^ fold;
-      if (id_fold(vmid) != fold || id_fold(asid) != fold || va_fold(va) != fold)
-        bench_error("replay of every slot: folds not as planned");
-      replay_round(op, vmid, asid, va, round[0] ? 8 : 0, $sformatf("round %0d", round));
+      for (int l = 0; l < 3; l++)
+        folds[l] = (l == int'(level)) ? fold : ~fold;
+      va = {9'h1E1 - 9'h020 * 9'(level), 9'h0E2, 9'h1E3};
+      va = va_with_folds(va, folds[0], folds[1], folds[2]);
+      if (id_fold(vmid) != fold || id_fold(asid) != fold)
+        bench_error("replay of every slot: identifier folds not as planned");
+      for (int l = 0; l < 3; l++)
+        if (va_fold(2'(l), va) != folds[l])
+          bench_error($sformatf("replay of every slot: level-%0d VA fold not as planned", l));
+      replay_round(level, op, vmid, asid, va, round[0] ? 8 : 0, $sformatf("level %0d round %0d", level, round));
     end
   endtask
 
-  task automatic replay_round(bit [1:0] op, bit [15:0] vmid, bit [15:0] asid, bit [26:0] va, int first_private, string what);
+  task automatic replay_round(bit [1:0] level, bit [1:0] op, bit [15:0] vmid, bit [15:0] asid, bit [26:0] va,
+                              int first_private, string what);
     int accepts;
     int first_shared;
     bit streaming;
@@ -1925,23 +1946,24 @@ module pwc_tb;
     bit [35:0] ptr_shared;
     first_shared = (first_private == 0) ? 24 : 0;
     va_shared = {9'h1E4, 9'h0E5, 9'h1E6};
-    ptr_private = table_ptr(2'd2, va, vmid, asid, epoch);
+    ptr_private = table_ptr(level, va, vmid, asid, epoch);
     ptr_shared = table_ptr(2'd2, va_shared, VMID_OTHER, 16'h0, epoch);
-    fill_entry(0, 2'd2, va, asid, vmid, 1'b0, ptr_private, 5'h9);
+    fill_entry(0, level, va, asid, vmid, 1'b0, ptr_private, 5'h9);
     fill_entry(1, 2'd2, va_shared, 16'h3CA5, VMID_OTHER, 1'b1, ptr_shared, 5'hA);
     wait_cycles(FILL_WINDOW);
 
     for (int w = 0; w < 4; w++)
       for (int s = first_private; s < first_private + 24; s++)
-        void'(queue_lookup(w, s, 2'd2, va, asid, vmid, 0));
+        void'(queue_lookup(w, s, level, va, asid, vmid, 0));
     while (lookup_queue[0].size() + lookup_queue[1].size() + lookup_queue[2].size() + lookup_queue[3].size()
            + outstanding[0].size() + outstanding[1].size() + outstanding[2].size() + outstanding[3].size() > 0)
       @(posedge core_clk);
     for (int w = 0; w < 4; w++)
       while (responses[w].size() > 0) begin
         r = responses[w].pop_front();
-        if (!r.hit || r.ptr != ptr_private)
-          bench_error($sformatf("%s: walker %0d walk %0d: private entry gave hit %0d ptr %h", what, w, r.walk, r.hit, r.ptr));
+        if (!r.hit || r.level != level || r.ptr != ptr_private)
+          bench_error($sformatf("%s: walker %0d walk %0d: private entry gave hit %0d level %0d ptr %h", what, w, r.walk,
+                                r.hit, r.level, r.ptr));
       end
 
     // shared lookups on the other eight slots, each slot reused after its response
@@ -1981,7 +2003,7 @@ module pwc_tb;
     wait_idle();
     for (int w = 0; w < 4; w++)
       responses[w].delete();
-    expect_lookup(2, 2'd2, va, asid, vmid, 1'b0, 2'd2, 36'h0, $sformatf("private entry after the invalidation, %s", what));
+    expect_lookup(2, level, va, asid, vmid, 1'b0, level, 36'h0, $sformatf("private entry after the invalidation, %s", what));
     expect_lookup(3, 2'd2, va_shared, 16'h3CA5, VMID_OTHER, 1'b1, 2'd2, ptr_shared, $sformatf("shared entry of another VMID, %s", what));
   endtask
 
