@@ -54,9 +54,10 @@ Runs
        port through a sweep, then the slot reused; a stale fill accepted 2 to 17 cycles after the address
        phase of an AHB hint read, so that in one of them the read holds back the fill's hint read in the
        cycle after its acceptance, with its slot reused in that cycle, dropped; by-ASID and by-VA
-       invalidations while 24 slots of every walker hold a hit on the removed entry and the other eight
-       keep recording hits on a shared entry of another VMID, with reduced-key folds of all zeros and all
-       ones, every one of the 24 slots replayed in t+1; shared entries kept by
+       invalidations while 24 slots of every walker hold a hit at level 2, 1 or 0 on the removed entry and
+       the other eight keep recording hits on a shared entry of another VMID, with reduced-key folds of all
+       zeros and all ones and the VA's folds at the two other levels their complement, every one of the 24
+       slots replayed in t+1; shared entries kept by
        by-ASID (also of ASID zero) and removed by by-VMID
    * - ``+test=fills``
      - twelve concurrent level-0 fills of one key leave one copy (the last written is found, nine other
@@ -365,6 +366,16 @@ The model checks:
 
 The bench adds directed checks of the exact outcome in the inval, fills, mbist,
 ahb and resets runs, the TAP values and the figures' limits.
+
+Neither the model nor the bench reports a replay that no removed pointer
+explains. The specification allows extra replays without limiting them to
+slots whose reduced key collides, and it gives the VA folds only as four-bit
+XOR folds of the region's VA bits, without saying how the 9, 18 or 27 bits
+are grouped. A replay bit that is high too often, for example on a private
+slot of another ASID under a by-ASID invalidation, therefore passes. The bench
+groups the VA bits in fours from VA bit 20, as the block does, only to choose
+identifiers and VAs whose folds are all zeros or all ones. A block that
+grouped them otherwise would still have to replay every slot of those rounds.
 
 Checks on the netlist and layout
 --------------------------------

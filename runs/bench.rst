@@ -42,3 +42,49 @@ Three mutants survived, all in the bank's fill arbitration:
 They have no better test yet and stand as known weaknesses of the bench. Coverage was run once by hand on the bench
 as it stood just before this run (``signoff run --only coverage``) and reached 99.3% of lines and 99.3% of branches.
 Not run: the gate simulation on the netlists.
+
+bench3
+------
+
+``signoff run signoff/pwc.toml -j 3 --only lock,design,bench`` and ``--only mutants``, on the RTL with each walker's
+own registered copy of the invalidation key. On that RTL the mutant draw left two survivors in the walk slots beside
+the three in the banks::
+
+    survivor 21 (all): rtl/pwc_walks.v:182: u_walks.gen_walker[1].gen_slot[31].asid_equal stuck at 1 in 'key_private & by_asid & asid_equal'
+    survivor 29 (all): rtl/pwc_walks.v:180: u_walks.gen_walker[2].gen_slot[6].key_level[1] inverted in '{4{key_level[1]}} & inval_va_fold1' (Yosys's $and, pin A, bit 3 of 4)
+
+Survivor 29 ORs bit 3 of the level-1 VA fold into the compare of a level-2 or level-0 key and drops it from a level-1
+key. The replay rounds of the inval run held only level-2 pointers, at a VA whose level-1 fold is 0x4, so bit 3 never
+differed. The rounds now hold level-2, level-1 and level-0 pointers in every slot of every walker, under by-ASID and
+by-VA invalidations, and the VA of each round has the complement of its own level's fold at the two other levels. A
+copy of the RTL with the mutant written into walker 2 slot 6 fails ``test=inval`` at all three levels::
+
+    error: cycle 19867: walker 2 walk 6 used a level-2 pointer that the invalidation accepted at 19866 removes, but has no replay in the next cycle
+    error: cycle 23941: private hit of every slot, level 1 round 14: replay of walker 2 walk 6 came 99 cycles after acceptance
+    error: cycle 26023: private hit of every slot, level 0 round 20: replay of walker 2 walk 6 came 99 cycles after acceptance
+    BENCH FAIL (3 bench errors, 3 model errors)
+
+Survivor 21 replays a private slot on a by-ASID invalidation of another ASID in the same VMID. It only adds replays.
+The specification allows extra replays without limiting them to slots whose reduced key collides, and it does not
+say how the VA bits are grouped into the four-bit folds, so the bench has no fair check that would catch it and the
+survivor stays. On the real RTL::
+
+    PASS  bench        15 of 15 items passed, 93 s
+    PASS  mutants      2 of 2 items passed, 353 s
+    all: 93.333 % (at least 85), 28 of 30 caught (1 others proved equivalent)
+    control: 90 % (at least 70), 18 of 20 caught (0 others proved equivalent)
+
+=============================  ==========  ==========
+figure                         before      after
+=============================  ==========  ==========
+mutants caught, all            27 of 30    28 of 30
+mutants caught, control        18 of 20    18 of 20
+``test=inval`` core cycles     21,773      27,709
+``test=inval`` simulation      0.22 s      0.32 s
+mutants check                  312 s       353 s
+=============================  ==========  ==========
+
+The before column is a mutants run and a hand-built bench of the earlier replay rounds, on the same RTL. The
+simulation times are Verilator's own CPU figures for one run. The other figures are unchanged (``lookups_per_cycle``
+2.647). The bench's ``lock`` check compared nothing in this checkout. Coverage and the gate simulation were not run,
+and the mutant of survivor 21 was not built by hand.
