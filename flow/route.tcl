@@ -6,6 +6,9 @@ suppress_message STA 1212
 
 # READ
 # The global routes are kept in the database as the router's guides.
+foreach lib [concat $cell_libs(SS) $macro_libs] {
+  read_liberty $lib
+}
 read_db $build/global_route.odb
 source $platform_dir/setRC.tcl
 set_routing_layers -signal $routing_layer_min-$routing_layer_max -clock $clock_layer_min-$routing_layer_max
