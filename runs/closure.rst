@@ -51,3 +51,31 @@ Both changes after freeze, with every flow change above. Core 420.12 x 105.03 um
 
 Placement had no slew violation left, and the replay outputs' slack rose from 1.7 ps to 49.2 ps
 (``wlk0_replay[3]``). The write data of bank 1 was the closest macro input, at +43.7 ps.
+
+The tree (``make cts``) met setup at SS by 2.8 ps and hold by 14.9 ps at FF in ``func`` and ``mbist``, and hold by
+14.9 ps in ``shift``, one mode and corner a session. The func hold repair inserted 1,078 buffers for 3,878 endpoints,
+and the shift repair, now timing the gated registers too, 366 for 210. Each macro came out within 8 ps of its aimed
+lead:
+
+==========  ===========  ===============  ===========  ==========  =============
+macro       input setup  output setup     delayed by   aimed lead  lead at tree
+==========  ===========  ===============  ===========  ==========  =============
+bank 0      -47.7        50.8             23.0         72.2        79.0
+bank 1      -21.0        42.6             22.1         74.4        76.6
+bank 2      -43.0        99.5             42.8         48.7        43.7
+bank 3      21.0         80.0             29.5         61.4        59.9
+bank 4      57.4         88.6             15.6         82.7        83.5
+bank 5      23.8         89.8             33.0         65.0        62.6
+bank 6      -47.1        50.4             35.1         62.5        56.5
+bank 7      -5.3         59.0             32.1         63.8        71.5
+hint        -66.6        -66.6            0.0          88.6        87.3
+==========  ===========  ===============  ===========  ==========  =============
+
+Slacks are in ps at SS before the tree's repair, the leads against the mean of all ``core_clk`` registers. The hint
+macro's worst input and output paths are one path, from its read data back into its write data, so moving its clock
+changes nothing there.
+
+Global routing (``make global_route``) left no overflow on any layer, with 21.1% of the M2 to M7 resource in use
+(M2 31.8%, M3 30.1%, M4 28.2%, M5 12.0%, M6 17.9%, M7 3.1%). The repair on global routes found 5 slew violations and 2
+long wires, and inserted 78 hold buffers. Worst slack over SS and FF on global routes: setup +5.0 ps, hold +10.3 ps.
+Detailed routing started from that database.
