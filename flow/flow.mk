@@ -16,6 +16,34 @@ PWC_CONSTRAINT_REPORTS := $(foreach mode,$(PWC_MODES),$(PWC_BUILD)/reports/const
 OPENROAD := openroad -no_init -no_splash -exit
 PWC_ENV := BUILD_DIR=$(PWC_BUILD) THREADS=$(THREADS)
 
+# CONTENT STAMPS
+# A stage depends on a stamp of its own sources, which is rewritten only when
+# their content changes, so that a build folder kept from an earlier checkout
+# is not rebuilt for new file dates alone.
+PWC_STAMPS := $(PWC_BUILD)/stamps
+pwc_stamp = $(PWC_STAMPS)/$(1).sha256
+
+.PHONY: pwc_force
+pwc_force:
+
+$(PWC_STAMPS)/%.sha256: pwc_force
+	@mkdir -p $(@D)
+	@sha256sum $(PWC_SOURCES_$*) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+PWC_SOURCES_synth = $(DESIGN_JSON) $(PWC_RTL) flow/synth.tcl $(PWC_SETTINGS)
+PWC_SOURCES_constraints = $(PWC_SDC) flow/constraints.tcl $(PWC_SETTINGS)
+PWC_SOURCES_floorplan = flow/floorplan.tcl flow/pins.tcl flow/scan_swap.tcl $(PWC_SETTINGS)
+PWC_SOURCES_grid = flow/power_grid.tcl $(PWC_SETTINGS)
+PWC_SOURCES_global_place = flow/global_place.tcl flow/pins.tcl flow/scan_stitch.tcl $(PWC_SDC) $(PWC_SETTINGS)
+PWC_SOURCES_place = flow/place.tcl $(PWC_SDC) $(PWC_SETTINGS)
+PWC_SOURCES_report = flow/report.tcl flow/shift_case.tcl $(PWC_SDC) $(PWC_SETTINGS)
+PWC_SOURCES_clock_report = flow/clock_report.tcl flow/shift_case.tcl $(PWC_SDC) $(PWC_SETTINGS)
+PWC_SOURCES_layout_image = flow/layout_image.py
+PWC_SOURCES_cts = flow/cts.tcl flow/hold.tcl flow/hold_margin.tcl flow/shift_case.tcl $(PWC_SDC) $(PWC_SETTINGS)
+PWC_SOURCES_global_route = flow/global_route.tcl $(PWC_SDC) $(PWC_SETTINGS)
+PWC_SOURCES_route = flow/route.tcl $(PWC_SETTINGS)
+
 .PHONY: synth constraints floorplan power_grid global_place place reports check_floorplan check_scan
 
 synth: $(PWC_BUILD)/synth.v
@@ -27,34 +55,32 @@ place: $(PWC_BUILD)/placed.odb
 reports: $(PWC_BUILD)/reports/timing.txt $(PWC_BUILD)/reports/layout.png
 
 # SYNTHESIS
-$(PWC_BUILD)/synth.v: $(DESIGN_JSON) $(PWC_RTL) flow/synth.tcl $(PWC_SETTINGS)
+$(PWC_BUILD)/synth.v: $(call pwc_stamp,synth)
 	mkdir -p $(PWC_BUILD)/reports $(PWC_BUILD)/logs
 	$(PWC_ENV) RTL_FILES="$(PWC_RTL)" yosys -c flow/synth.tcl > $(PWC_BUILD)/logs/synth.log 2>&1 \
 	  || (tail -20 $(PWC_BUILD)/logs/synth.log; exit 1)
 
 # CONSTRAINTS
-$(PWC_BUILD)/reports/constraints_%.txt: $(PWC_BUILD)/synth.v $(PWC_SDC) flow/constraints.tcl $(PWC_SETTINGS)
+$(PWC_BUILD)/reports/constraints_%.txt: $(PWC_BUILD)/synth.v $(call pwc_stamp,constraints)
 	$(PWC_ENV) MODE=$* $(OPENROAD) flow/constraints.tcl > $(PWC_BUILD)/logs/constraints_$*.log 2>&1 \
 	  || (tail -20 $(PWC_BUILD)/logs/constraints_$*.log; exit 1)
 
 # FLOORPLAN
-$(PWC_BUILD)/floorplan.odb: $(PWC_BUILD)/synth.v $(PWC_CONSTRAINT_REPORTS) flow/floorplan.tcl flow/pins.tcl flow/scan_swap.tcl \
-  $(PWC_SETTINGS)
+$(PWC_BUILD)/floorplan.odb: $(PWC_BUILD)/synth.v $(PWC_CONSTRAINT_REPORTS) $(call pwc_stamp,floorplan)
 	$(PWC_ENV) $(OPENROAD) flow/floorplan.tcl > $(PWC_BUILD)/logs/floorplan.log 2>&1 \
 	  || (tail -20 $(PWC_BUILD)/logs/floorplan.log; exit 1)
 
 # POWER GRID
-$(PWC_BUILD)/grid.odb: $(PWC_BUILD)/floorplan.odb flow/power_grid.tcl $(PWC_SETTINGS)
+$(PWC_BUILD)/grid.odb: $(PWC_BUILD)/floorplan.odb $(call pwc_stamp,grid)
 	$(PWC_ENV) $(OPENROAD) flow/power_grid.tcl > $(PWC_BUILD)/logs/power_grid.log 2>&1 \
 	  || (tail -20 $(PWC_BUILD)/logs/power_grid.log; exit 1)
 
 # PLACEMENT
-$(PWC_BUILD)/global_place.odb: $(PWC_BUILD)/grid.odb flow/global_place.tcl flow/pins.tcl flow/scan_stitch.tcl \
-  $(PWC_SETTINGS)
+$(PWC_BUILD)/global_place.odb: $(PWC_BUILD)/grid.odb $(call pwc_stamp,global_place)
 	$(PWC_ENV) $(OPENROAD) flow/global_place.tcl > $(PWC_BUILD)/logs/global_place.log 2>&1 \
 	  || (tail -20 $(PWC_BUILD)/logs/global_place.log; exit 1)
 
-$(PWC_BUILD)/placed.odb: $(PWC_BUILD)/global_place.odb flow/place.tcl $(PWC_SETTINGS)
+$(PWC_BUILD)/placed.odb: $(PWC_BUILD)/global_place.odb $(call pwc_stamp,place)
 	$(PWC_ENV) $(OPENROAD) flow/place.tcl > $(PWC_BUILD)/logs/place.log 2>&1 \
 	  || (tail -20 $(PWC_BUILD)/logs/place.log; exit 1)
 
@@ -63,11 +89,11 @@ $(PWC_BUILD)/placed.odb: $(PWC_BUILD)/global_place.odb flow/place.tcl $(PWC_SETT
 $(PWC_BUILD)/reports/timing.txt: $(PWC_TIMING_REPORTS)
 	head -qn 1 $^ > $@
 
-$(PWC_BUILD)/reports/timing_%.txt: $(PWC_BUILD)/placed.odb flow/report.tcl $(PWC_SDC) $(PWC_SETTINGS)
+$(PWC_BUILD)/reports/timing_%.txt: $(PWC_BUILD)/placed.odb $(call pwc_stamp,report)
 	$(PWC_ENV) MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) $(OPENROAD) flow/report.tcl \
 	  > $(PWC_BUILD)/logs/report_$*.log 2>&1 || (tail -20 $(PWC_BUILD)/logs/report_$*.log; exit 1)
 
-$(PWC_BUILD)/reports/layout.png: $(PWC_BUILD)/placed.odb flow/layout_image.py
+$(PWC_BUILD)/reports/layout.png: $(PWC_BUILD)/placed.odb $(call pwc_stamp,layout_image)
 	$(PYTHON_EXE) flow/layout_image.py $(PWC_BUILD)/placed.def $@ > $(PWC_BUILD)/logs/layout_image.log 2>&1 \
 	  || (tail -20 $(PWC_BUILD)/logs/layout_image.log; exit 1)
 
@@ -106,17 +132,17 @@ finish: $(PWC_BUILD)/final.gds $(PWC_BUILD)/reports/final_timing.txt $(call PWC_
 handoff: $(PWC_HANDOFF_VIEWS)
 
 # The tree and the functional repair, then the hold repair of shift mode
-$(PWC_BUILD)/cts.odb: $(PWC_BUILD)/placed.odb flow/cts.tcl flow/hold.tcl $(PWC_SDC) $(PWC_SETTINGS)
+$(PWC_BUILD)/cts.odb: $(PWC_BUILD)/placed.odb $(call pwc_stamp,cts)
 	$(PWC_ENV) $(OPENROAD) flow/cts.tcl > $(PWC_BUILD)/logs/cts.log 2>&1 \
 	  || (tail -20 $(PWC_BUILD)/logs/cts.log; exit 1)
 	$(PWC_ENV) STAGE=cts MODE=shift $(OPENROAD) flow/hold.tcl > $(PWC_BUILD)/logs/cts_hold_shift.log 2>&1 \
 	  || (tail -20 $(PWC_BUILD)/logs/cts_hold_shift.log; exit 1)
 
-$(PWC_BUILD)/global_route.odb: $(PWC_BUILD)/cts.odb flow/global_route.tcl $(PWC_SDC) $(PWC_SETTINGS)
+$(PWC_BUILD)/global_route.odb: $(PWC_BUILD)/cts.odb $(call pwc_stamp,global_route)
 	$(PWC_ENV) $(OPENROAD) flow/global_route.tcl > $(PWC_BUILD)/logs/global_route.log 2>&1 \
 	  || (tail -20 $(PWC_BUILD)/logs/global_route.log; exit 1)
 
-$(PWC_BUILD)/route.odb: $(PWC_BUILD)/global_route.odb flow/route.tcl $(PWC_SETTINGS)
+$(PWC_BUILD)/route.odb: $(PWC_BUILD)/global_route.odb $(call pwc_stamp,route)
 	$(PWC_ENV) $(OPENROAD) flow/route.tcl > $(PWC_BUILD)/logs/route.log 2>&1 \
 	  || (tail -20 $(PWC_BUILD)/logs/route.log; exit 1)
 
@@ -156,19 +182,19 @@ $(PWC_BUILD)/reports/cts_timing.txt: $(call PWC_STAGE_TIMING,cts)
 $(PWC_BUILD)/reports/final_timing.txt: $(call PWC_STAGE_TIMING,final)
 	head -qn 1 $^ > $@
 
-$(PWC_BUILD)/reports/cts_timing_%.txt: $(PWC_BUILD)/cts.odb flow/report.tcl $(PWC_SDC) $(PWC_SETTINGS)
+$(PWC_BUILD)/reports/cts_timing_%.txt: $(PWC_BUILD)/cts.odb $(call pwc_stamp,report)
 	$(PWC_ENV) STAGE=cts MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) $(OPENROAD) flow/report.tcl \
 	  > $(PWC_BUILD)/logs/report_cts_$*.log 2>&1 || (tail -20 $(PWC_BUILD)/logs/report_cts_$*.log; exit 1)
 
-$(PWC_BUILD)/reports/final_timing_%.txt: $(PWC_BUILD)/final.odb flow/report.tcl $(PWC_SDC) $(PWC_SETTINGS)
+$(PWC_BUILD)/reports/final_timing_%.txt: $(PWC_BUILD)/final.odb $(call pwc_stamp,report)
 	$(PWC_ENV) STAGE=final MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) $(OPENROAD) flow/report.tcl \
 	  > $(PWC_BUILD)/logs/report_final_$*.log 2>&1 || (tail -20 $(PWC_BUILD)/logs/report_final_$*.log; exit 1)
 
-$(PWC_BUILD)/reports/cts_clocks_%.txt: $(PWC_BUILD)/cts.odb flow/clock_report.tcl $(PWC_SDC) $(PWC_SETTINGS)
+$(PWC_BUILD)/reports/cts_clocks_%.txt: $(PWC_BUILD)/cts.odb $(call pwc_stamp,clock_report)
 	$(PWC_ENV) STAGE=cts MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) $(OPENROAD) flow/clock_report.tcl \
 	  > $(PWC_BUILD)/logs/clock_report_cts_$*.log 2>&1 || (tail -20 $(PWC_BUILD)/logs/clock_report_cts_$*.log; exit 1)
 
-$(PWC_BUILD)/reports/final_clocks_%.txt: $(PWC_BUILD)/final.odb flow/clock_report.tcl $(PWC_SDC) $(PWC_SETTINGS)
+$(PWC_BUILD)/reports/final_clocks_%.txt: $(PWC_BUILD)/final.odb $(call pwc_stamp,clock_report)
 	$(PWC_ENV) STAGE=final MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) $(OPENROAD) flow/clock_report.tcl \
 	  > $(PWC_BUILD)/logs/clock_report_final_$*.log 2>&1 || (tail -20 $(PWC_BUILD)/logs/clock_report_final_$*.log; exit 1)
 
