@@ -71,6 +71,8 @@
       "+test=inval",
       "+test=fills",
       "+test=mbist",
+      "+test=bist_defects +sram_defect=each +sram_defect_macro=each",
+      "+test=bist_note +sram_defect=coupling +sram_defect_macro=u_hint +sram_defect_after=1",
       "+test=ahb",
       "+test=resets",
       "+test=random +seed=1",

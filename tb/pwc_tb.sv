@@ -1481,6 +1481,8 @@ module pwc_tb;
       "inval":    test_inval();
       "fills":    test_fills();
       "mbist":    test_mbist();
+      "bist_defects": test_bist_defects();
+      "bist_note": test_bist_note();
       "ahb":      test_ahb();
       "resets":   test_resets();
       "random":   test_random();
@@ -3025,6 +3027,253 @@ module pwc_tb;
     fill_entry(1, 2'd2, region, 16'h0001, VMID_MAIN, 1'b0, ptr, 5'h1);
     wait_cycles(FILL_WINDOW);
     expect_lookup(0, 2'd2, region, 16'h0001, VMID_MAIN, 1'b1, 2'd2, ptr, "fill after a BIST aborted while it waited");
+  endtask
+
+  // BIST AS THE NOTE GIVES IT
+  // The note's steps as TMS and TDI strings in the order they are sent, one
+  // character per TCK cycle. TDO is sampled at every rising edge.
+  localparam string NOTE_TO_IDLE_TMS = "0";
+  localparam string NOTE_IR_TMS = "1100000110";
+  localparam string NOTE_IR_CTRL_TDI = "0000000100";
+  localparam string NOTE_IR_STATUS_TDI = "0000100100";
+  localparam string NOTE_CTRL_TMS = "1000110";
+  localparam string NOTE_START_TDI = "0001000";
+  localparam string NOTE_STOP_TDI = "0000000";
+  localparam string NOTE_IDCODE_TMS = "1000000000000000000000000000000000110";
+  localparam int    NOTE_WAIT_TCK = 310;
+  localparam int    NOTE_STATUS_FIRST_TCK = 4;    // TCK cycle of bit 0 in a DR scan
+  localparam bit [27:0] NOTE_STATUS_PASS = 28'h140_3600;
+  localparam bit [27:0] NOTE_STATUS_FAIL = 28'h140_3400;
+
+  function automatic string repeat_text(string text, int count);
+    string result;
+    result = "";
+    for (int i = 0; i < count; i++)
+      result = {result, text};
+    return result;
+  endfunction
+
+  // Step 7: Capture-DR, 28 shifts, Exit1-DR, Update-DR, Run-Test/Idle
+  function automatic string status_scan_text();
+    return {"100", repeat_text("0", 27), "110"};
+  endfunction
+
+  task automatic note_send(string mode_select, string data_in, output bit [63:0] data_out);
+    data_out = 0;
+    for (int i = 0; i < mode_select.len(); i++) begin
+      bit bit_out;
+      tap_step(mode_select[i] == "1", data_in.len() > i && data_in[i] == "1", bit_out);
+      if (i < 64)
+        data_out[i] = bit_out;
+    end
+  endtask
+
+  function automatic bit [27:0] note_status(bit [63:0] sampled);
+    return sampled[NOTE_STATUS_FIRST_TCK - 1 +: 28];
+  endfunction
+
+  // Steps 3 to 7 of the note from Run-Test/Idle: start, wait, read. The
+  // status DR scan is 33 TCK cycles, status bit i sampled in cycle 4 + i.
+  task automatic note_run(int wait_tck, output bit [27:0] status);
+    bit [63:0] unused;
+    bit [63:0] sampled;
+    note_send(NOTE_IR_TMS, NOTE_IR_CTRL_TDI, unused);
+    note_send(NOTE_CTRL_TMS, NOTE_START_TDI, unused);
+    note_send(NOTE_IR_TMS, NOTE_IR_STATUS_TDI, unused);
+    note_send(repeat_text("0", wait_tck), "", unused);
+    note_send(status_scan_text(), "", sampled);
+    status = note_status(sampled);
+  endtask
+
+  // Steps 8 and 9: start written low
+  task automatic note_stop();
+    bit [63:0] unused;
+    note_send(NOTE_IR_TMS, NOTE_IR_CTRL_TDI, unused);
+    note_send(NOTE_CTRL_TMS, NOTE_STOP_TDI, unused);
+  endtask
+
+  // Fail bits that the macro models' defect plusargs give for a BIST run
+  // (1 is the first), by the schedule that the models follow
+  function automatic bit [8:0] defect_fail(int run);
+    string kind_text;
+    string macro_text;
+    int after;
+    int step;
+    int target;
+    if (!$value$plusargs("sram_defect=%s", kind_text))
+      return 9'h0;
+    if (!$value$plusargs("sram_defect_macro=%s", macro_text))
+      return 9'h0;
+    if (!$value$plusargs("sram_defect_after=%d", after))
+      after = 0;
+    step = run - after - 1;
+    if (step < 0)
+      return 9'h0;
+    target = -1;
+    if (macro_text == "each")
+      target = step % 9;
+    else if (macro_text.len() == 1 && macro_text[0] inside {["0":"8"]})
+      target = macro_text[0] - "0";
+    else
+      for (int i = 0; i + 4 <= macro_text.len(); i++) begin
+        if (macro_text.substr(i, i + 3) == "hint")
+          target = 8;
+        if (i + 4 < macro_text.len() && macro_text.substr(i, i + 3) == "bank" && macro_text[i + 4] inside {["0":"7"]})
+          target = macro_text[i + 4] - "0";
+      end
+    if (target < 0)
+      bench_error($sformatf("+sram_defect_macro=%s names no macro that the bench knows", macro_text));
+    return (target < 0) ? 9'h0 : 9'h1 << target;
+  endfunction
+
+  function automatic string defect_kind(int run);
+    string kind_text;
+    int after;
+    if (!$value$plusargs("sram_defect=%s", kind_text))
+      return "no";
+    if (!$value$plusargs("sram_defect_after=%d", after))
+      after = 0;
+    if (run <= after)
+      return "no";
+    if (kind_text == "each")
+      case (((run - after - 1) / 9) % 3)
+        0: return "stuck";
+        1: return "address";
+        default: return "coupling";
+      endcase
+    return kind_text;
+  endfunction
+
+  // BIST THROUGH THE TAP
+  // The note's sequence from a TAP reset: IDCODE, a run that passes, a run in
+  // which the defect of the plusargs fails one macro, then a TAP reset, a core
+  // reset and an AHB reset each in the middle of a run.
+  task automatic test_bist_note();
+    bit [63:0] sampled;
+    bit [27:0] status;
+    bit [27:0] failing;
+    failing = NOTE_STATUS_FAIL | 28'(defect_fail(2));
+    if (defect_fail(1) != 9'h0 || defect_fail(2) == 9'h0)
+      bench_error("the note's run needs a defect that spares the first BIST run and fails the second");
+    bist_active = 1;
+
+    // steps 1 and 2, and IDCODE
+    trst_n = 1'b0;
+    #(tck_period);
+    trst_n = 1'b1;
+    note_send(NOTE_TO_IDLE_TMS, "", sampled);
+    note_send(NOTE_IDCODE_TMS, "", sampled);
+    if (sampled[NOTE_STATUS_FIRST_TCK - 1 +: 32] != 32'h0B5C_1001)
+      bench_error($sformatf("IDCODE %h after the note's TAP reset", sampled[NOTE_STATUS_FIRST_TCK - 1 +: 32]));
+
+    // steps 3 to 9, good part
+    note_run(NOTE_WAIT_TCK, status);
+    note_stop();
+    $display("note, first run: MBIST_STATUS %h", status);
+    if (status != NOTE_STATUS_PASS)
+      bench_error($sformatf("note, first run: MBIST_STATUS %h, %h expected for a good part", status, NOTE_STATUS_PASS));
+
+    // steps 3 to 9, one macro failing
+    note_run(NOTE_WAIT_TCK, status);
+    note_stop();
+    $display("note, second run with a %s defect: MBIST_STATUS %h", defect_kind(2), status);
+    if (status != failing)
+      bench_error($sformatf("note, second run: MBIST_STATUS %h, %h expected", status, failing));
+
+    // A TAP reset 100 TCK cycles into a run clears the held result, and the
+    // run goes on to its end.
+    note_send(NOTE_IR_TMS, NOTE_IR_CTRL_TDI, sampled);
+    note_send(NOTE_CTRL_TMS, NOTE_START_TDI, sampled);
+    note_send(repeat_text("0", 100), "", sampled);
+    trst_n = 1'b0;
+    #(tck_period);
+    trst_n = 1'b1;
+    note_send(NOTE_TO_IDLE_TMS, "", sampled);
+    note_send(NOTE_IR_TMS, NOTE_IR_STATUS_TDI, sampled);
+    note_send(status_scan_text(), "", sampled);
+    status = note_status(sampled);
+    if (status != 28'h000_0800)
+      bench_error($sformatf("note, TAP reset in a run: MBIST_STATUS %h right after it, 0000800 (running) expected", status));
+    note_send(repeat_text("0", NOTE_WAIT_TCK - 130), "", sampled);
+    note_send(status_scan_text(), "", sampled);
+    status = note_status(sampled);
+    $display("note, TAP reset in a run: MBIST_STATUS %h at its end", status);
+    if (status != failing)
+      bench_error($sformatf("note, TAP reset in a run: MBIST_STATUS %h at its end, %h expected", status, failing));
+
+    // A core reset 100 TCK cycles into a run stops it: running and done read
+    // 0, and the next run starts from start written low and then high.
+    note_send(NOTE_IR_TMS, NOTE_IR_CTRL_TDI, sampled);
+    note_send(NOTE_CTRL_TMS, NOTE_START_TDI, sampled);
+    note_send(repeat_text("0", 100), "", sampled);
+    pulse_core_reset(4);
+    note_send(NOTE_IR_TMS, NOTE_IR_STATUS_TDI, sampled);
+    note_send(repeat_text("0", 20), "", sampled);
+    note_send(status_scan_text(), "", sampled);
+    status = note_status(sampled);
+    $display("note, core reset in a run: MBIST_STATUS %h", status);
+    if (status[11:10] != 2'b00)
+      bench_error($sformatf("note, core reset in a run: MBIST_STATUS %h, running and done low expected", status));
+    note_stop();
+    wait_readies(1000, "after a core reset in a BIST run");
+
+    // An AHB reset 100 TCK cycles into a run leaves it alone.
+    note_send(NOTE_IR_TMS, NOTE_IR_CTRL_TDI, sampled);
+    note_send(NOTE_CTRL_TMS, NOTE_START_TDI, sampled);
+    note_send(repeat_text("0", 100), "", sampled);
+    pulse_ahb_reset(4);
+    note_send(NOTE_IR_TMS, NOTE_IR_STATUS_TDI, sampled);
+    note_send(repeat_text("0", NOTE_WAIT_TCK - 100), "", sampled);
+    note_send(status_scan_text(), "", sampled);
+    status = note_status(sampled);
+    $display("note, AHB reset in a run: MBIST_STATUS %h", status);
+    if (status != failing)
+      bench_error($sformatf("note, AHB reset in a run: MBIST_STATUS %h, %h expected", status, failing));
+    note_stop();
+    wait_readies(1000, "after the note's runs");
+    bist_active = 0;
+  endtask
+
+  // MBIST WITH DEFECTS
+  // The macro models carry the defects of the plusargs: with each kind and
+  // each macro, the 27 runs put a stuck bit, an address fault and a coupling
+  // into every macro in turn. Each run must fail exactly that macro, in 5,123
+  // core cycles.
+  task automatic test_bist_defects();
+    int runs;
+    int failed_right;
+    string macro_text;
+    string kind_text;
+    runs = 1;
+    if ($value$plusargs("sram_defect_macro=%s", macro_text) && macro_text == "each")
+      runs = ($value$plusargs("sram_defect=%s", kind_text) && kind_text == "each") ? 27 : 9;
+    failed_right = 0;
+    bist_active = 1;
+    begin
+      bit [63:0] unused;
+      note_send(NOTE_TO_IDLE_TMS, "", unused);
+    end
+    for (int run = 1; run <= runs; run++) begin
+      bit [27:0] status;
+      bit [27:0] expected;
+      bit [8:0] fail;
+      fail = defect_fail(run);
+      expected = (fail == 9'h0) ? NOTE_STATUS_PASS : NOTE_STATUS_FAIL | 28'(fail);
+      note_run(NOTE_WAIT_TCK, status);
+      note_stop();
+      $display("BIST run %0d, %s defect, fail bits %b: MBIST_STATUS %h, %0d core cycles", run, defect_kind(run),
+               status[8:0], status, status[27:12]);
+      if (status != expected)
+        bench_error($sformatf("BIST run %0d with a %s defect: MBIST_STATUS %h, %h expected", run, defect_kind(run),
+                              status, expected));
+      else
+        failed_right++;
+      if (status[27:12] > 16'd10000)
+        bench_error($sformatf("BIST run %0d took %0d core cycles, over 10000", run, status[27:12]));
+    end
+    wait_readies(1000, "after the last BIST");
+    bist_active = 0;
+    $display("BIST runs with the status expected: %0d of %0d", failed_right, runs);
   endtask
 
   // Scans through Pause-IR and Pause-DR keep their bits, and a DR scan that
