@@ -27,8 +27,8 @@ and keeps a sticky fail bit.
 TAP instructions
 ----------------
 
-The instruction register is 4 bits wide and holds IDCODE after a TAP reset. Every code that is not listed selects
-BYPASS.
+The instruction register is 4 bits wide, shifted LSB first, and captures 0001. It holds IDCODE after a TAP reset.
+Every code that is not listed selects BYPASS.
 
 ======  ============  ==========  ====================================================
 code    instruction   DR length   data register
@@ -70,32 +70,74 @@ bits     name        meaning
 The TAP copies fail, pass_all and cycles from the controller when it sees done rise, and holds them until the next
 run ends. These fields mean nothing while done reads 0.
 
+Status words
+------------
+
+A run started with the block idle keeps the BIST mux for 5,123 core cycles, so a finished run reads as follows.
+
+==================================  ============  ===========================
+result                              status        fields
+==================================  ============  ===========================
+every macro passes                  0x1403600     cycles 5,123, done, pass_all
+bank b fails                        0x1403400     cycles 5,123, done, fail bit b
+                                    + 2^b         (bank 3 reads 0x1403408)
+hint macro fails                    0x1403500     cycles 5,123, done, fail bit 8
+run in progress                     0x0000800     running, after a TAP reset
+==================================  ============  ===========================
+
+Every failing macro sets its own bit, and pass_all is 0 whenever a fail bit is set. A run started while lookups,
+fills or a sweep are in flight waits for them before it takes the macros, and that wait is not counted.
+
 Sequence
 --------
 
-1. Reset the TAP with ``trst_n`` low, or with five TCK cycles of TMS high. TCK need not run during ``trst_n``.
-2. Optionally shift IDCODE and check 0x0B5C1001.
-3. Load MBIST_CTRL and shift 00, then 01. The run starts when the start level reaches the core.
-4. Load MBIST_STATUS and shift it until done reads 1. About 300 TCK cycles at 50 MHz cover a run.
-5. Read pass_all and the fail bits. A fail bit that is set names the failing macro.
-6. Shift 00 into MBIST_CTRL before the next run.
+The table gives the whole run from a TAP reset, one TCK cycle per character of TMS and TDI, first cycle on the left.
+Both change on the falling edge of TCK. The block must be out of its own resets (``core_rst_n`` and the init that
+follows it) and idle.
 
-A good part reads MBIST_STATUS as 0x1403600 (cycles 5,123, done 1, pass_all 1, no fail bit).
+====  =======================================  =====  =====================================  =====================================
+step  TAP states                               TCK    TMS                                    TDI
+====  =======================================  =====  =====================================  =====================================
+1     Test-Logic-Reset                         5      ``11111``, or ``trst_n`` low 10 ns     ``0``
+2     Run-Test/Idle                            1      ``0``                                  ``0``
+3     IR scan, MBIST_CTRL (0x8)                10     ``1100000110``                         ``0000000100``
+4     DR scan, start 1 and abort 0             7      ``1000110``                            ``0001000``
+5     IR scan, MBIST_STATUS (0x9)              10     ``1100000110``                         ``0000100100``
+6     Run-Test/Idle                            310    ``0`` in every cycle                   ``0``
+7     DR scan, 28 bits of MBIST_STATUS         33     ``100``, 27 times ``0``, ``110``       ``0``
+8     IR scan, MBIST_CTRL (0x8)                10     ``1100000110``                         ``0000000100``
+9     DR scan, start 0 and abort 0             7      ``1000110``                            ``0000000``
+====  =======================================  =====  =====================================  =====================================
 
-Duration
+The start level rises at the last TCK edge of step 4. In step 7 the register is captured at the third rising edge, and
+status bit i is on TDO for the rising edge of the scan's cycle 4 + i. Steps 2 to 7 take 371 TCK cycles from the end of
+the TAP reset to the end of the status scan, and step 9 writes start low for the next run, 388 cycles in all. IDCODE can be
+checked after step 2 with a DR scan of 37 cycles (TMS ``100``, 31 times ``0``, ``110``), before step 3.
+
+If done reads 0 in step 7, because the core clock is slower or the block was busy, step 7 is repeated until done reads
+1. The next run starts with step 3 and can leave out step 8, since the instruction is still MBIST_CTRL after step 9.
+
+Run time
 --------
 
-=============================================  ================
-step                                           core cycles
-=============================================  ================
-start level synchronized and detected          2 to 3
-clear of the fail bits                         1
-March C-, two backgrounds of 2,560 operations  5,120
-compare of the last read, result taken         2
-=============================================  ================
+At 850 MHz in ``core_clk`` and 50 MHz in ``tck`` with the block idle:
 
-The BIST mux is selected for 5,123 core cycles, which is the cycles field, about 6.0 us at 850 MHz and within the
-specification's limit of 10,000 core cycles. Done reaches the TAP 2 to 3 TCK cycles later.
+=============================================  ================  ===========
+step                                           core cycles       time
+=============================================  ================  ===========
+start level synchronized and detected          2 to 3
+readies low, wait for an idle block            4
+clear of the fail bits                         1
+March C-, two backgrounds of 2,560 operations  5,120             6.0 us
+compare of the last read, result taken         2
+done synchronized into ``tck``                 2 to 3 TCK
+=============================================  ================  ===========
+
+The BIST mux is selected for 5,123 core cycles, which is the cycles field, within the specification's limit of 10,000
+core cycles. The result reaches MBIST_STATUS 305 TCK cycles (6.1 us) after the start level rises, and step 7 captures
+it 323 cycles after that edge (10 of step 5, 310 of step 6, 3 of step 7), which leaves 18 cycles, about 6%, for a
+slower core clock. The init after the run clears the banks and the hint store in a further 256 core cycles (0.3 us)
+before the ports are ready again.
 
 Effect on the block
 -------------------
@@ -112,6 +154,29 @@ Abort and resets
 * Shifting 10 into MBIST_CTRL stops a run. No operation is issued from the third core cycle after the abort level
   changes, and the result is held three cycles later. Done then reads 1 with pass_all 0, and the fail bits and
   cycles show how far the run came.
-* A core reset stops a run, the BIST mux is released and done stays 0 until the next run. The core reset also runs the
-  init sweep.
-* ``trst_n`` does not stop a run. The TAP takes the result when done reaches it after the reset.
+
+A reset of one clock domain does this to a running BIST:
+
+=================  ==========================================================================================
+reset              effect on a running BIST
+=================  ==========================================================================================
+``core_rst_n``     the run stops and the BIST mux is released. Running and done read 0, and the result fields
+                   still hold the previous run's result, which means nothing while done is 0. The init sweep runs.
+                   A start level left high starts nothing, so start is written 0 and then 1 for the next run.
+``trst_n``         the run goes on to its end. The TAP clears start, abort and its copy of the result and
+                   selects IDCODE. MBIST_STATUS reads 0x0000800 until done arrives and then the run's result,
+                   which steps 2, 5 and 7 read.
+``ahb_rst_n``      no effect. The run ends with its normal result, and a hint access made after the reset waits
+                   for the run and its init as any other.
+=================  ==========================================================================================
+
+Tests
+-----
+
+The bench follows this note in the run ``test=bist_note``: the sequence above after ``trst_n``, IDCODE, a run that
+reads 0x1403600, a run with a coupling defect in the hint macro that reads 0x1403500, and a TAP reset, a core reset and
+an AHB reset each 100 TCK cycles into a run, with the status words of the table above. The run ``test=bist_defects``
+uses the same steps for 27 runs, each with a stuck bit, an address fault or a coupling in one macro, and every run reads
+exactly that macro's status word. ``make bist_defects`` does the same through the TAP on the routed netlist. The
+defects are those of the macro models, which the plusargs ``+sram_defect`` and ``+sram_defect_macro`` select
+(Verification, Macro defects).

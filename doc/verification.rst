@@ -27,7 +27,8 @@ for each test::
 ``+seed`` selects the random streams. The bench keeps its own generators, so a
 run repeats whatever the simulator does with ``$urandom``. It writes no file,
 uses no DPI and never looks inside ``dut``. A watchdog ends a run after 250 us
-of simulated time. The ten runs below take about 4 s together.
+of simulated time. The twelve runs below take about 8 s together. The macro models
+carry no defect unless a plusarg names one (Macro defects below).
 
 Runs
 ----
@@ -91,6 +92,15 @@ Runs
        each cycle from 244 to 257, with one all-ones replay and ``mnt_done`` after one BIST and one init,
        an invalidation cut short by the reset completed by that ``mnt_done``, and a hint write that waits
        through it all answered only after the clear and read back as written
+   * - ``+test=bist_defects +sram_defect=each +sram_defect_macro=each``
+     - 27 BIST runs through the TAP, each by the steps of the BIST note, with a stuck bit, an address
+       fault and a coupling in each of the nine macros in turn; every run must read exactly that macro's
+       status word (done, no pass, its one fail bit, 5,123 cycles)
+   * - ``+test=bist_note +sram_defect=coupling +sram_defect_macro=u_hint +sram_defect_after=1``
+     - the BIST note's sequence with its TMS and TDI strings and cycle counts: TAP reset by ``trst_n``,
+       IDCODE, a run that reads 0x1403600, a run with a coupling in the hint macro that reads
+       0x1403500, then a TAP reset, a core reset and an AHB reset each 100 TCK cycles into a run, with
+       the status words that the note gives for each
    * - ``+test=ahb``
      - hint words written and read back, a write and a read back to back, STATUS, PARITY_ERRORS and ID,
        writes to read-only and unused addresses, sweep busy in STATUS, ERROR for every size other than
@@ -124,6 +134,42 @@ presents transfers to the slave in reset. The AHB slave serves transfers from
 the fourth ``ahb_clk`` cycle after ``ahb_rst_n`` rises, and the master places
 an address phase in that cycle after each AHB reset of the ``ahb`` run. The
 TAP starts a scan in its first ``tck`` cycle.
+
+Macro defects
+-------------
+
+The macro models ``tb/fakeram7_64x256.v`` and ``tb/fakeram7_256x32.v`` are
+also the ones that sign-off's gate simulation uses. They are plain
+read-before-write memories unless a plusarg selects a defect:
+
+.. list-table::
+   :header-rows: 1
+
+   * - plusarg
+     - values
+   * - ``+sram_defect``
+     - ``stuck``: bit 5 of word 37 reads 0; ``address``: every access to word 37 reaches word 45
+       (address bit 3 inverted), so word 37 is never written and word 45 has two addresses;
+       ``coupling``: a write that raises bit 5 of word 20 sets bit 5 of word 21; ``each``: stuck for
+       BIST runs 1 to 9, address for 10 to 18, coupling for 19 to 27
+   * - ``+sram_defect_macro``
+     - the macro's fail bit index (0 to 7 for the banks, 8 for the hint macro), a part of its
+       instance path (``u_bank3``, ``u_hint``), or ``each``: run n puts the defect into macro
+       (n - 1) mod 9
+   * - ``+sram_defect_after``
+     - the number of BIST runs that stay clean, 0 by default
+
+The models count BIST runs themselves, at a write of all ones to word 0 while
+word 1 is not all ones. March C- makes that write once a run, at the start of
+its second element, since its fourth element writes word 1 before word 0. A
+run's defect applies from that write on, so in the first element of a run,
+which only writes zeros, the defect of the run before still applies. All three
+defects lie in rows 0 to 63, where both macro sizes take part. March C- finds
+each in the solid pass: the stuck bit in the third element's read of ones,
+the address fault in the second element's read of word 45 after the write
+through word 37, and the coupling in the second element's read of word 21.
+The bench computes its expected fail bits from the same plusargs. Other
+faults (of the macro's data outputs, write enable or clock) are not modelled.
 
 Figures
 -------
@@ -409,3 +455,69 @@ Each was seen to fail once on a bad input, named in the last column.
        per rail, VSS offset by 25 um in both directions, points every 2 um on
        the M9 straps of the bump's own net under each 16 um pad
      - a bump file with no VSS points
+
+Two more gate-level tests run on demand with ``make bist_defects`` and ``make
+scan_capture``, on ``final.v`` and the chain list of the build, or on another
+layout's through ``CHECKS_NETLIST`` and ``CHECKS_CHAINS``. They are not part of
+``make signoff`` yet. Both were run on the routed netlist of ``route3`` (run
+``test1``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - what it checks
+     - seen failing on
+   * - ``bist_defects``
+     - MBIST through the TAP by the BIST note's steps, one Icarus simulation
+       with the kit's cell models for each case, the macro models carrying a
+       defect in one macro. The default cases give every macro one kind:
+       stuck in banks 0, 3 and 6, address in banks 1, 4 and 7, coupling in
+       banks 2 and 5 and the hint macro. Every run must read exactly the
+       status word of its macro's fail bit. ``BIST_DEFECT_CASES`` lists other
+       cases as kind:macro:expected:runs. Nine cases take 9 minutes at
+       ``THREADS=3``
+     - a case that expects bank 4's bit for a coupling in bank 3
+   * - ``scan_capture``
+     - the directed capture test of Scan tests below, 23 minutes on one
+       thread
+     - a copy of the netlist with bank 3's macro write enable tied low
+
+Scan tests
+----------
+
+No ATPG tool is installed, so the stuck-at coverage of the scan chains is not
+measured and the block has no pattern set for a tester. Two scripted tests on
+the routed netlist stand in for part of it:
+
+- The shift simulation of ``final_scan`` shifts a random stream through all
+  twelve chains at once with ``scan_en`` high. It covers every flop's scan
+  input and scan multiplexer in shift mode, the wiring and inversions of each
+  chain, the lockup latches, the scan ports, and the clock gates held open by
+  their test enable. It captures nothing.
+- ``scan_capture`` loads and unloads complete states through the chains, with
+  ``test_mode`` high and one tester clock on ``core_clk`` and ``ahb_clk``.
+  After the resets and the init it unloads the idle state and checks the
+  registers whose values the RTL fixes there (reset synchronizers, arbiter
+  pointers, idle flags), which confirms the chain list's order and
+  inversions. It then loads that state with a pending row write in the fill
+  unit of banks 0, 3, 4 and 7, one bank of each pair, and captures once:
+  each macro writes its row. It loads a lookup of that row into the head
+  register of one port per bank and captures twice: the scheduler grants the
+  lookup, the macro reads the row, and the bank's compare, parity and result
+  logic fill its result register. A third load of the same state is captured
+  three times, so the port's merge register and the hint store's parity pulse
+  register take the result. The expected registers come from the interface's
+  entry format and the specification's hit rule, computed in the script:
+  a hit in way 0, a hit on a shared level-1 entry in way 1 with VA bits below
+  the granule ignored, a miss with a parity error, and a miss on the lowest
+  tag bit and on the level. Macro enables are low during every shift, so the
+  written rows survive the shift between the two captures.
+
+Together they cover the capture paths of the flops that the capture test
+reads and of those that decide the bank path (fill unit, head registers,
+scheduler, result and merge registers), the four macros' write and read
+paths, and 256-bit row data through the fill merge multiplexers. The rest of
+the block's logic, the upper array, the walk slots, the invalidation engine,
+the AHB slave and the MBIST controller, is exercised by no capture, so a
+stuck-at fault there would go unseen by these two.

@@ -48,6 +48,9 @@ bench1     2.196 (fail)       all others met                   hot sets must sit
 bench2     2.647              peak 4.0, hit latency 5,         bench and mutants pass (3 survivors)
                               replay 1, invalidate 129,
                               MBIST 5,123
+test1      2.647              27 of 27 BIST runs with a        defect and note runs join the bench;
+                              defect fail exactly their        gate-level BIST defects and scan
+                              macro, as 9 of 9 at gate level   capture pass on ``route3``
 =========  =================  ===============================  =========================================
 
 The records of the runs are ``synth.rst`` (runs ``synth1`` and ``synth2``) and ``place.rst`` (runs ``place1`` to
@@ -56,5 +59,5 @@ The records of the runs are ``synth.rst`` (runs ``synth1`` and ``synth2``) and `
 and ``signoff1``.
 
 ``place5``, ``cts2``, ``route2``, ``route3`` and ``eco1`` are recorded in ``backend.rst``, ``signoff1``, ``signoff2`` and ``next1``
-in ``signoff.rst``. ``place5`` to ``signoff2`` were built from the RTL before the last two RTL changes, ``next1`` from
+in ``signoff.rst``, and ``test1`` in ``test1.rst``. ``place5`` to ``signoff2`` were built from the RTL before the last two RTL changes, ``next1`` from
 the frozen RTL.
