@@ -19,7 +19,7 @@ early: build/pwc/placed.odb
 # The flow to GDS and the hand-off views, the sign-off command, then our own
 # checks on the same layout. Every check runs, and the target fails if any
 # did.
-OWN_CHECKS := final_floorplan final_scan final_clocks xcheck ir_bist check_views
+OWN_CHECKS := final_floorplan final_scan final_clocks xcheck ir_bist check_views bist_defects scan_capture
 
 signoff: finish handoff
 	status=0; \
