@@ -8,9 +8,10 @@ set_thread_count $::env(THREADS)
 suppress_message STA 1212
 
 # READ
-# One mode a session, at SS and FF together, on the routed database with
-# parasitics extracted from its wires. ASAP7 has one set of extraction rules,
-# read into each corner.
+# One mode a session, at SS and FF together, with the parasitics that a
+# session of its own extracted from the routed database. Extraction here would
+# rewrite the wires that the router is to keep. Nets that an earlier round
+# changed are estimated where the extraction has no parasitics for them.
 define_corners SS FF
 foreach corner {SS FF} {
   foreach lib [concat $cell_libs($corner) $macro_libs] {
@@ -19,22 +20,21 @@ foreach corner {SS FF} {
 }
 read_db $build/$input.odb
 source $platform_dir/setRC.tcl
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build/${input}_eco.spef
 set ::clock_tree_built 1
 foreach file $sdc_files($mode) {
   read_sdc $file
 }
 set_propagated_clock [all_clocks]
 foreach corner {SS FF} {
-  read_spef -corner $corner $build/${input}_eco.spef
+  read_spef -corner $corner $build/route.spef
 }
 set_dont_use $dont_use_cells
+set_routing_layers -signal $routing_layer_min-$routing_layer_max -clock $clock_layer_min-$routing_layer_max
+set_global_routing_layer_adjustment $routing_layer_min-$routing_layer_max $routing_adjustment
 
-# In func the test inputs are freed for hold, as in the earlier stages, so
-# that the scan paths are repaired too. In shift the scan flops' enables are
-# held instead of the ports.
+# In func the test inputs are freed for the electrical and hold repair, as in
+# the earlier stages, so that the scan paths are repaired too. In shift the
+# scan flops' enables are held instead of the ports.
 proc free_test_inputs {} {
   if {$::mode ne "shift"} {
     unset_case_analysis [get_ports {scan_en test_mode}]
@@ -47,13 +47,26 @@ proc hold_test_inputs {} {
   }
 }
 
+proc slack {} {
+  set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  free_test_inputs
+  set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+  hold_test_inputs
+  return [list $setup $hold]
+}
+
+proc slew_violations {} {
+  free_test_inputs
+  set count [sta::max_slew_violation_count]
+  hold_test_inputs
+  return $count
+}
+
 if {$mode eq "shift"} {
   source flow/shift_case.tcl
 }
-set before_setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
-free_test_inputs
-set before_hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
-hold_test_inputs
+set before [slack]
+set before_slew [slew_violations]
 
 # CELLS BEFORE THE EDIT
 set block [ord::get_db_block]
@@ -61,10 +74,19 @@ array set placed_as {}
 foreach inst [$block getInsts] {
   set placed_as([$inst getName]) [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
 }
+set unrouted_before {}
+foreach net [$block getNets] {
+  if {[$net getWire] eq "NULL"} {
+    dict set unrouted_before [$net getName] 1
+  }
+}
 
 # REPAIR
 remove_fillers
 global_route -start_incremental
+free_test_inputs
+repair_design
+hold_test_inputs
 if {$mode ne "shift"} {
   repair_timing -setup -setup_margin $route_setup_margin
 }
@@ -74,7 +96,9 @@ hold_test_inputs
 if {$mode ne "shift"} {
   repair_timing -setup -setup_margin $route_setup_margin
 }
+set repaired [slack]
 
+# LEGALIZATION
 # Cells that repair left as they were are locked, so that legalization moves
 # only new and resized cells.
 set locked {}
@@ -86,6 +110,7 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
+set_placement_padding -instances [get_cells *u_upper*] -left $upper_padding -right $upper_padding
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
@@ -93,8 +118,9 @@ foreach inst $locked {
 check_placement -verbose
 
 # Every net on a cell that is new, resized or moved loses its wires, so that
-# the router connects it again.
-set touched {}
+# the router connects it again. Repair has already removed the wires of the
+# nets that it changed.
+set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
@@ -104,60 +130,36 @@ foreach inst [$block getInsts] {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
+      dict set changed [$net getName] $net
     }
   }
 }
-set rewired 0
-dict for {name net} $touched {
+dict for {name net} $changed {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
-    incr rewired
   }
 }
-puts "ECO $mode: [dict size $touched] nets touched, $rewired lost their wires"
-global_route -end_incremental
-global_connect
 
-# ROUTE
-# With nothing touched the routing stands, and only the fill goes back.
-if {[dict size $touched] > 0} {
-  detailed_route -output_drc $build/reports/eco_${mode}_drc.rpt -verbose 1
-} else {
-  close [open $build/reports/eco_${mode}_drc.rpt w]
-}
-if {![design_is_routed]} {
-  error "the design has unrouted nets after the ECO"
-}
-# Fill of every threshold flavour, since the placer fills each gap with the
-# flavour of its neighbours' implant
-set fill {}
-foreach flavour $vt_flavours {
-  foreach master $fill_masters {
-    lappend fill ${master}_ASAP7_75t_$flavour
+# INCREMENTAL GLOBAL ROUTE
+# The global router gives new guides to the changed nets only and keeps them
+# in the database for the detailed route, which follows the last round.
+global_route -end_incremental
+set unrouted 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] eq "NULL" && ![dict exists $unrouted_before [$net getName]]} {
+    incr unrouted
   }
 }
-filler_placement $fill
-check_placement -verbose
-global_connect
 
 # RESULT
-set violations 0
-set file [open $build/reports/eco_${mode}_drc.rpt]
-foreach line [split [read $file] \n] {
-  if {[string match "violation type:*" [string trim $line]]} {
-    incr violations
-  }
-}
-close $file
+# Slack after repair is estimated on the changed nets; the stage's timing
+# reports read the routed result's own extraction.
 set report [open $build/reports/eco_$mode.txt w]
-puts $report [format "ECO %s before: setup %.1f ps, hold %.1f ps over SS and FF on extracted wires" $mode \
-  $before_setup $before_hold]
-if {[dict size $touched] > 0} {
-  puts $report "ECO $mode: [dict size $touched] nets touched, router violations $violations"
-} else {
-  puts $report "ECO $mode: no net touched, not routed again"
-}
+puts $report [format "ECO %s before: setup %.1f ps, hold %.1f ps over SS and FF, %d slew violations" $mode \
+  {*}$before $before_slew]
+puts $report [format "ECO %s after repair: setup %.1f ps, hold %.1f ps over SS and FF, %d slew violations" $mode \
+  {*}$repaired [slew_violations]]
+puts $report "ECO $mode: [dict size $changed] nets on changed cells, $unrouted more nets to route"
 close $report
 write_db $build/$output.odb

@@ -99,7 +99,7 @@ PWC_LEFS := $(PWC_PLATFORM)/lef/asap7_tech_1x_201209.lef $(wildcard $(PWC_PLATFO
 
 cts: $(PWC_BUILD)/cts.odb $(PWC_BUILD)/reports/cts_timing.txt $(call PWC_STAGE_CLOCKS,cts)
 route: $(PWC_BUILD)/route.odb
-eco: $(PWC_BUILD)/eco.odb
+eco: $(PWC_BUILD)/eco.odb $(PWC_BUILD)/reports/eco_timing.txt
 finish: $(PWC_BUILD)/final.gds $(PWC_BUILD)/reports/final_timing.txt $(call PWC_STAGE_CLOCKS,final)
 handoff: $(PWC_HANDOFF_VIEWS)
 
@@ -114,17 +114,33 @@ $(PWC_BUILD)/route.odb: $(PWC_BUILD)/cts.odb flow/route.tcl $(PWC_SDC) $(PWC_SET
 	$(PWC_ENV) $(OPENROAD) flow/route.tcl > $(PWC_BUILD)/logs/route.log 2>&1 \
 	  || (tail -20 $(PWC_BUILD)/logs/route.log; exit 1)
 
-# ECO on the routed database: timing repair on extracted wires, in func and
-# then in shift, each followed by an incremental route. Its first run lost
-# the routing (run eco1), so the final stage reads the routed database.
-$(PWC_BUILD)/eco.odb: $(PWC_BUILD)/route.odb flow/eco.tcl $(PWC_SDC) $(PWC_SETTINGS)
+# ECO on the routed database: electrical and timing repair on extracted
+# wires in func and then in shift, then one detailed route of the nets that
+# the repair changed. Extraction rewrites the wires that it reads, so it runs
+# in a session of its own, before the repair and after the route, and the
+# ECO's reports read its SPEF at each corner. On a copy of a routed database,
+# give make's -o with that route.odb.
+PWC_ECO_SPEF := $(PWC_BUILD)/route.spef $(PWC_BUILD)/eco.spef
+
+$(PWC_ECO_SPEF): $(PWC_BUILD)/%.spef: $(PWC_BUILD)/%.odb flow/extract.tcl $(PWC_SETTINGS)
+	$(PWC_ENV) DATABASE=$* $(OPENROAD) flow/extract.tcl > $(PWC_BUILD)/logs/extract_$*.log 2>&1 \
+	  || (tail -20 $(PWC_BUILD)/logs/extract_$*.log; exit 1)
+
+$(PWC_BUILD)/eco_func.odb: $(PWC_BUILD)/route.odb $(PWC_BUILD)/route.spef flow/eco.tcl $(PWC_SDC) $(PWC_SETTINGS)
 	$(PWC_ENV) MODE=func ECO_INPUT=route ECO_OUTPUT=eco_func $(OPENROAD) flow/eco.tcl > $(PWC_BUILD)/logs/eco_func.log 2>&1 \
 	  || (tail -20 $(PWC_BUILD)/logs/eco_func.log; exit 1)
-	$(PWC_ENV) MODE=shift ECO_INPUT=eco_func ECO_OUTPUT=eco $(OPENROAD) flow/eco.tcl > $(PWC_BUILD)/logs/eco_shift.log 2>&1 \
+
+$(PWC_BUILD)/eco_shift.odb: $(PWC_BUILD)/eco_func.odb $(PWC_BUILD)/route.spef flow/eco.tcl flow/shift_case.tcl $(PWC_SDC) \
+  $(PWC_SETTINGS)
+	$(PWC_ENV) MODE=shift ECO_INPUT=eco_func ECO_OUTPUT=eco_shift $(OPENROAD) flow/eco.tcl > $(PWC_BUILD)/logs/eco_shift.log 2>&1 \
 	  || (tail -20 $(PWC_BUILD)/logs/eco_shift.log; exit 1)
 
+$(PWC_BUILD)/eco.odb: $(PWC_BUILD)/eco_shift.odb flow/eco_route.tcl $(PWC_SETTINGS)
+	$(PWC_ENV) ECO_INPUT=eco_shift $(OPENROAD) flow/eco_route.tcl > $(PWC_BUILD)/logs/eco_route.log 2>&1 \
+	  || (tail -20 $(PWC_BUILD)/logs/eco_route.log; exit 1)
+
 # The final database, DEF, netlist, parasitics, picture and congestion report
-$(PWC_BUILD)/final.odb: $(PWC_BUILD)/route.odb flow/finish.tcl $(PWC_SDC) $(PWC_SETTINGS)
+$(PWC_BUILD)/final.odb: $(PWC_BUILD)/eco.odb flow/finish.tcl $(PWC_SDC) $(PWC_SETTINGS)
 	$(PWC_ENV) QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/finish.tcl > $(PWC_BUILD)/logs/finish.log 2>&1 \
 	  || (tail -20 $(PWC_BUILD)/logs/finish.log; exit 1)
 
@@ -147,12 +163,19 @@ $(PWC_BUILD)/final.gds: $(PWC_BUILD)/final.odb $(PWC_BUILD)/klayout.lyt
 $(PWC_BUILD)/reports/cts_timing.txt: $(call PWC_STAGE_TIMING,cts)
 	head -qn 1 $^ > $@
 
+$(PWC_BUILD)/reports/eco_timing.txt: $(call PWC_STAGE_TIMING,eco)
+	head -qn 1 $^ > $@
+
 $(PWC_BUILD)/reports/final_timing.txt: $(call PWC_STAGE_TIMING,final)
 	head -qn 1 $^ > $@
 
 $(PWC_BUILD)/reports/cts_timing_%.txt: $(PWC_BUILD)/cts.odb flow/report.tcl $(PWC_SDC) $(PWC_SETTINGS)
 	$(PWC_ENV) STAGE=cts MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) $(OPENROAD) flow/report.tcl \
 	  > $(PWC_BUILD)/logs/report_cts_$*.log 2>&1 || (tail -20 $(PWC_BUILD)/logs/report_cts_$*.log; exit 1)
+
+$(PWC_BUILD)/reports/eco_timing_%.txt: $(PWC_BUILD)/eco.odb $(PWC_BUILD)/eco.spef flow/report.tcl $(PWC_SDC) $(PWC_SETTINGS)
+	$(PWC_ENV) STAGE=eco MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) $(OPENROAD) flow/report.tcl \
+	  > $(PWC_BUILD)/logs/report_eco_$*.log 2>&1 || (tail -20 $(PWC_BUILD)/logs/report_eco_$*.log; exit 1)
 
 $(PWC_BUILD)/reports/final_timing_%.txt: $(PWC_BUILD)/final.odb flow/report.tcl $(PWC_SDC) $(PWC_SETTINGS)
 	$(PWC_ENV) STAGE=final MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) $(OPENROAD) flow/report.tcl \

@@ -24,8 +24,8 @@ source $platform_dir/setRC.tcl
 if {$stage eq "cts"} {
   set_wire_rc -clock -layer $clock_wire_layer
 }
-if {$stage eq "final"} {
-  read_spef $build/final.spef
+if {$stage in {eco final}} {
+  read_spef $build/$stage.spef
 } else {
   estimate_parasitics -placement
 }
@@ -38,8 +38,8 @@ foreach file $sdc_files($mode) {
 if {$mode eq "shift"} {
   source flow/shift_case.tcl
 }
-if {$stage eq "final"} {
-  read_spef $build/final.spef
+if {$stage in {eco final}} {
+  read_spef $build/$stage.spef
 } else {
   estimate_parasitics -placement
 }
