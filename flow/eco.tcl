@@ -86,15 +86,41 @@ remove_fillers
 global_route -start_incremental
 free_test_inputs
 repair_design
+
+# Repair judges a net's slew on estimated wires, so a long net whose
+# extracted wires still break the limit is left as it was. Its loads are
+# split among buffers, in groups along the row. Clock nets are left to the
+# clock reports.
+sta::redirect_string_begin
+report_check_types -max_slew -violators
+set violators [sta::redirect_string_end]
+set slow_nets {}
+foreach {line pin} [regexp -all -inline -line {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+ \(VIOLATED\)} $violators] {
+  set net [get_nets -quiet -of_objects [get_pins -quiet $pin]]
+  if {$net ne "" && [[sta::sta_to_db_net $net] getSigType] ne "CLOCK"} {
+    dict set slow_nets [get_full_name $net] 1
+  }
+}
+set group_loads 32
+foreach name [dict keys $slow_nets] {
+  set loads [lsort -command {apply {{a b} {
+    expr {[lindex [sta::pin_location $a] 0] < [lindex [sta::pin_location $b] 0] ? -1 : 1}
+  }}} [get_pins -of_objects [get_nets $name] -filter "direction == input"]]
+  set size [expr {int(ceil([llength $loads] / ceil([llength $loads] / double($group_loads))))}]
+  for {set first 0} {$first < [llength $loads]} {incr first $size} {
+    insert_buffer -net $name -load_pins [lrange $loads $first [expr {$first + $size - 1}]] \
+      -buffer_cell BUFx12f$cell_suffix -buffer_name slew_split -net_name slew_split
+  }
+}
 hold_test_inputs
 if {$mode ne "shift"} {
-  repair_timing -setup -setup_margin $route_setup_margin
+  repair_timing -setup -setup_margin $eco_setup_margin
 }
 free_test_inputs
 repair_timing -hold -hold_margin $route_hold_margin
 hold_test_inputs
 if {$mode ne "shift"} {
-  repair_timing -setup -setup_margin $route_setup_margin
+  repair_timing -setup -setup_margin $eco_setup_margin
 }
 set repaired [slack]
 
