@@ -82,6 +82,10 @@ foreach net [$block getNets] {
 }
 
 # REPAIR
+# Setup at SS reads about 5 ps better with FF in the same session than in a
+# session of SS alone, as the reports and sign-off time it (route3 layout),
+# so the ECO repairs to a margin of its own.
+set eco_setup_margin 10
 remove_fillers
 global_route -start_incremental
 free_test_inputs

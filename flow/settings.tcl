@@ -89,8 +89,5 @@ set routing_adjustment 0.25
 set global_route_iterations 30
 set route_setup_margin 5
 set route_hold_margin 10
-# The ECO times SS and FF in one session, which reads setup about 5 ps better
-# than one corner a session as the reports and sign-off do.
-set eco_setup_margin 10
 set antenna_iterations 5
 set fill_masters {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10}
