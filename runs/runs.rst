@@ -24,6 +24,7 @@ eco1       ECO          +5.4 (3)   not read  +10.3 (3)    0         2.0 M  not r
 signoff1   sign-off     -30.0      -2,119    -7.1         n/a       0 (5)  10,266 (6)  first full sign-off run
 signoff2   sign-off     -30.0      -2,119    -7.1         n/a       0 (5)  10,266 (6)  SIGNOFF OPEN, recorded
 next1      clock tree   +11.3      0         +14.6        n/a       n/a    23,197 (1)  frozen RTL placed
+eco2       ECO          +10.0 (7)  0         +10.3 (7)    n/a       n/a    not read    route needs ~25 GB
 =========  ===========  =========  ========  ===========  ========  =====  ==========  ==========================
 
 (1) Cells, taps and macros together, from the placement report.
@@ -38,6 +39,9 @@ next1      clock tree   +11.3      0         +14.6        n/a       n/a    23,19
 nothing either.
 
 (6) Standard-cell area without fill, taps or macros, as sign-off counts it.
+
+(7) On the repaired database of ``route3`` before its detailed route, one corner a session on the extraction of the
+routed database. The changed nets have no wires yet, so the figures are estimates.
 
 Bench runs (``signoff run signoff/pwc.toml --only lock,design,bench,mutants``):
 
@@ -56,5 +60,5 @@ The records of the runs are ``synth.rst`` (runs ``synth1`` and ``synth2``) and `
 and ``signoff1``.
 
 ``place5``, ``cts2``, ``route2``, ``route3`` and ``eco1`` are recorded in ``backend.rst``, ``signoff1``, ``signoff2`` and ``next1``
-in ``signoff.rst``. ``place5`` to ``signoff2`` were built from the RTL before the last two RTL changes, ``next1`` from
-the frozen RTL.
+in ``signoff.rst``, and ``eco2`` in ``eco2.rst``. ``place5`` to ``signoff2`` were built from the RTL before the last
+two RTL changes, as was the database that ``eco2`` repaired, and ``next1`` from the frozen RTL.
