@@ -183,7 +183,7 @@ foreach net [$block getNets] {
 }
 
 # RESULT
-# Slack after repair is estimated on the changed nets; the stage's timing
+# Slack after repair is estimated on the changed nets. The stage's timing
 # reports read the routed result's own extraction.
 set report [open $build/reports/eco_$mode.txt w]
 puts $report [format "ECO %s before: setup %.1f ps, hold %.1f ps over SS and FF, %d slew violations" $mode \
