@@ -79,3 +79,23 @@ Global routing (``make global_route``) left no overflow on any layer, with 21.1%
 (M2 31.8%, M3 30.1%, M4 28.2%, M5 12.0%, M6 17.9%, M7 3.1%). The repair on global routes found 5 slew violations and 2
 long wires, and inserted 78 hold buffers. Worst slack over SS and FF on global routes: setup +5.0 ps, hold +10.3 ps.
 Detailed routing started from that database.
+
+Detailed routing (``make route``) read the guides from that database and took 1 h 27 min at a peak of 29.8 GB. The
+router's violations by pass::
+
+    35217, 6597, 5421, 227, 22, 0
+
+It left no violation and no antenna violation, at 53.2% utilization (23,483 of 44,125 um2, cells, taps and macros).
+
+The ECO (``make eco``) on that database then extracted it in a session of its own and repaired each mode on the
+extracted wires at SS and FF together::
+
+    ECO func before: setup -33.4 ps, hold 6.5 ps over SS and FF, 55 slew violations
+    ECO func after repair: setup 10.2 ps, hold 10.2 ps over SS and FF, 0 slew violations
+    ECO func: 425 nets on changed cells, 427 more nets to route
+    ECO shift before: setup 456.6 ps, hold 1.9 ps over SS and FF, 18 slew violations
+    ECO shift after repair: setup 456.6 ps, hold 10.2 ps over SS and FF, 0 slew violations
+    ECO shift: 14 nets on changed cells, 13 more nets to route
+
+The worst routed setup path ended at ``u_bank0.u_sram.u_macro/addr_in[4]``, the row address of a granted lookup, 331
+endpoints in all. The "after" figures are on estimated wires for the changed nets.
