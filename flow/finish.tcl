@@ -11,6 +11,20 @@ foreach lib [concat $cell_libs(SS) $macro_libs] {
 }
 source $platform_dir/setRC.tcl
 
+# NAMES
+# The ECO's slew splits name each buffer and its output net alike, and a
+# Verilog netlist keeps nets and cells in one scope, so such a cell takes a
+# suffix.
+set block [ord::get_db_block]
+set renamed 0
+foreach inst [$block getInsts] {
+  if {[$block findNet [$inst getName]] ne "NULL"} {
+    $inst rename [$inst getName]_cell
+    incr renamed
+  }
+}
+puts "Cells renamed apart from their nets: $renamed"
+
 # FINAL DATABASE
 # The database and the DEF are written before extraction, which drops the
 # router's patches. The netlist leaves out taps, fill and decaps.
