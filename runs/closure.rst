@@ -99,3 +99,32 @@ extracted wires at SS and FF together::
 
 The worst routed setup path ended at ``u_bank0.u_sram.u_macro/addr_in[4]``, the row address of a granted lookup, 331
 endpoints in all. The "after" figures are on estimated wires for the changed nets.
+
+The ECO's detailed route (``flow/eco_route.tcl``, in a session of its own without timing data) routed the 440 changed
+nets again and kept every other wire. It needed no restart on a pin without access::
+
+    ECO route: 440 nets routed again, 0 restarts on DRT-1231
+    ECO route: router violations by pass 1829, 219, 191, 10, 1, 1, 0
+
+The whole ECO took 57 minutes at a peak of 29.8 GB, about 35 of them in that route. Its reports, one mode and corner a
+session on the parasitics extracted from ``eco.odb``, and the final stage's reports read the same:
+
+======  ======  =============  ==========
+mode    corner  setup WNS      hold WNS
+======  ======  =============  ==========
+func    SS      +4.4 ps        +11.4 ps
+func    FF      +218.1 ps      +9.8 ps
+mbist   SS      +4.4 ps        +11.4 ps
+mbist   FF      +218.1 ps      +9.8 ps
+shift   SS      +456.7 ps      +13.5 ps
+shift   FF      +589.8 ps      +10.1 ps
+======  ======  =============  ==========
+
+TNS is zero in every mode and corner. These figures carry the SDC's 5% derates.
+
+The first final netlist did not compile in Icarus (``make xcheck``)::
+
+    build/pwc/final.v:99115: error: 'slew_split17868' has already been declared in this scope.
+
+The ECO's slew splits had named three buffers exactly like their output nets. The final stage now gives such a cell a
+suffix before it writes the database and the netlist (3 cells renamed), and it was run again.
