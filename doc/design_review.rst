@@ -235,3 +235,137 @@ requirements and the specification alone.
      - minor
      - The budgets table gives 5,400 ps.
      - placed timing in ``shift`` and ``func``
+
+Review of the changes after freeze
+----------------------------------
+
+Two changes reached the RTL after the freeze, both to close timing. Each bank now registers its own copy of the
+invalidation key (the operation decoded, VMID, ASID and VA) in every cycle, and its own sweep write cycle from the
+sequencer's read cycle. Each walker now registers its own copy of the reduced key, the one-hot kind and the pulse at
+acceptance, and the slot terms that do not depend on the invalidation are decoded at record time. We reviewed both
+against the requirements, the specification (Fills, invalidation and replay, Walk slots, Budgets) and the interface
+note, and worked every case below cycle by cycle through the RTL. We ran the following, none of it committed:
+
+- A proof (SymbiYosys, ``abc pdr``) on the sequencer and one bank, with the macro's read data, reset, the ready hold,
+  the init start, the BIST hold and the maintenance port left free and the unreset flops starting from any value. In
+  every cycle the bank's write cycle equals the sequencer's, and in every write cycle the bank's key equals the
+  sequencer's key. The same check on a copy one cycle later fails at the first write cycle after the init.
+- A proof by k-induction (``smtbmc``, yices for walkers 0, 2 and 3, z3 for walker 1, where yices ran past 15 minutes)
+  that the sequencer and walk slots after the change give the same replay bits, stale bit, readies, ``mnt_done`` and
+  sweep controls as those before it, for every input sequence. A copy that loads the folds in the cycle after
+  acceptance fails it at step 69 (bounded check, depth 80).
+- A copy of the bench with one more test, built with Verilator 5.046. Two invalidations are queued together, so that
+  the second is accepted at t+130, the first cycle in which ``mnt_ready`` is high again. The second removes entries in
+  rows 0 and 63 of every bank, whose writes come first and last, and keeps an entry of another VMID in the other way
+  of row 0. The kind pairs were by VMID after by VMID, by ASID after by VA, by VA after by ASID and all after by ASID.
+  A core reset 0 to 4 cycles after an acceptance is followed by an invalidation of another key as soon as the
+  readies rise. It passes on the RTL (22 invalidations, no model error), and a bank copy one cycle later fails it with
+  57 errors. The committed bench also fails on that copy (``test=inval``, the edge rows) and on the late walker copy
+  (``test=inval`` and ``test=random``), so both changes are already covered there.
+- ``make place`` and ``make cts`` of the changed RTL in a separate build (trial runs, not in the runs table), timed with
+  the flow's own constraints at SS, and the same reports on the frozen RTL's database of run ``next1`` and on run
+  ``route3``. The four-state check of unknown control outputs (``flow/xcheck.tcl``) passed 19 of 19 on the trial's
+  synthesized netlist.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - id
+     - case worked, or failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - F1
+     - Bank key one cycle behind the sequencer. An invalidation accepted in t is read in t+1, written in t+2, and the
+       copy took the key at the end of t+1. The next one is accepted at t+130 at the earliest, since ``mnt_ready`` is
+       low from t+1 while the sweep runs, so back-to-back invalidations never see the old key. No fault.
+     - none
+     - The copy differs from the key only in t+1, which is never a write cycle.
+     - bank proof; review test, four kind pairs at t+130; ``test=inval`` edge rows
+   * - F2
+     - Invalidation during an init sweep, after reset or after BIST. It cannot be accepted, because ``mnt_ready``
+       follows ``open``, which stays low from the BIST hold or the reset through the init. The init writes zero rows
+       with the bank's write cycle low, and parity clears happen only in sweep write cycles. No fault.
+     - none
+     - The init does not read the key.
+     - bank proof with the init start and the BIST hold free
+   * - F3
+     - Bank write cycle against the sequencer's. The sequencer gives acceptance priority over its read cycle, the
+       bank copies the read cycle unconditionally, but acceptance and a read cycle never coincide. A reset in a read
+       cycle clears both at the same edge, and only a reset stops a sweep early. The init that follows rewrites every
+       row. No fault.
+     - none
+     - The two stay equal in every cycle.
+     - bank proof with reset free; review test, reset 0 to 4 cycles after acceptance; ``test=resets``
+   * - F4
+     - Replay in t+1 for a pointer recorded at the end of t, the stale bit, and a core reset between acceptance and
+       t+1. Each walker loads its copy and its pulse at the same edge and under the same reset as the central
+       registers did, and the stale bit reads the walker's own pulse. An acceptance in the cycle that lowers the
+       readies is still replayed in t+1 from the copies, as before. No fault.
+     - none
+     - The walkers' behaviour at the ports is unchanged.
+     - walk proof; ``test=inval``, ``test=resets``
+   * - F5
+     - Unreset flops after reset. The bank copies load in every cycle and are read only in write cycles. The
+       walkers' folds are read only under the kind bits, which are reset, and the slot keys only under the reset
+       valid and private bits. Nothing reads them before they are loaded. No fault.
+     - none
+     - None needed.
+     - both proofs start the unreset flops from any value; ``flow/xcheck.tcl`` on the trial netlist
+   * - T1
+     - Maintenance inputs into the walkers' copies. The trial placement put the copies 66 to 77 um west or east of the
+       maintenance pins and 87 um south. The input slack at SS fell from +58.2 ps to +20.2 ps at placement and from
+       +12.7 ps to +2.8 ps after the tree, where ``mnt_vmid[15]`` into walker 2's VMID fold is now the block's worst
+       path. That path carries a 75 ps hold buffer on the pin's stem, which also feeds the central register through a
+       short path. Its capture clock is 51 ps ahead of the input reference, 31 ps from its leaf and 19 ps from the 5%
+       derate. In ``route3`` this class lost 13.4 ps between the tree and routing, so the routed slack is projected
+       near -10 ps.
+     - serious (projected)
+     - Route the change before it is accepted. If it misses, the hold delay for the central register is put on that
+       branch and not on the pin's stem, and the copies go on a leaf at or after the mean arrival. Loading the walkers'
+       folds in every cycle, as the banks do, removes the enable mux. It is proven equivalent at the ports and gave
+       +52.9 ps at placement, but only +7.0 ps after the tree, where repair stops near its margin.
+     - trial placement and tree; routed timing not run
+   * - T2
+     - Far-quarter wire. From the north middle to the far end of a walker's quarter is about 210 um across and 50 um
+       down. With the kit's placement wire figures (32.3 ohm and 0.173 fF a micron) that is 8.4 kohm and 45 fF. In
+       three buffered segments it costs about 170 to 185 ps at SS, against about 66 ps for the 100 um from the fold
+       to walker 3's copy in the trial. A copy placed beside the walker's pins at the block's end would therefore miss
+       the 491 ps by 80 to 100 ps. The flow holds the copies nowhere, and only the replay side's slack keeps the placer
+       near the centre.
+     - minor
+     - Keep the copies within about 100 um of the maintenance fold, with a placement region between the maintenance
+       pins and the slots if a later placement moves them.
+     - trial placement (positions); estimate
+   * - T3
+     - Replay budget in the specification. The table expects a 60 ps fan-out and about 450 ps in all. The trial
+       placement spends 146 ps in two buffers for the fan-out to 32 slots and 561.5 ps in all (+49.2 ps, and +44.8 ps
+       after the tree). Before the change the figures were +2.5 ps and +11.3 ps.
+     - minor
+     - The specification's table takes the placed figures once the change is routed. The margin is real but a third
+       of the estimate.
+     - trial placement and tree
+   * - T4
+     - Bank key into the macros' write data, the path that failed ``route3`` at -30.0 ps. From the bank copies it has
+       +267.7 ps at placement and +146.3 ps after the tree, against +129.2 ps and +13.8 ps from the central key before.
+       The worst write-data path now starts at the macro's read data (+43.7 ps, +42.6 ps after the tree). No fault.
+     - none
+     - None needed.
+     - trial placement and tree
+
+The slack figures at SS, read with the same script on each database (placement with ideal clocks, the tree with
+propagated clocks, both on wires estimated from placement):
+
+================================================  ==================  ==================  ==================
+path group                                        frozen RTL          changed RTL         folds loaded in
+                                                  (``next1``)         (trial)             every cycle (trial)
+================================================  ==================  ==================  ==================
+maintenance inputs, placed / tree                 +58.2 / +12.7       +20.2 / +2.8        +52.9 / +7.0
+replay outputs, placed / tree                     +2.5 / +11.3        +49.2 / +44.8       +58.4 / +56.6
+invalidation key into write data, placed / tree   +129.2 / +13.8      +267.7 / +146.3     +306.0 / +180.0
+block, tree                                       +11.3               +2.8                +7.0
+================================================  ==================  ==================  ==================
+
+Neither change needs an RTL fix for function, and the bench needs no new case to cover them. The open item is T1:
+the changed RTL has not been routed, so whether the maintenance inputs meet their 491 ps after routing is not known.
