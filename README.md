@@ -7,49 +7,54 @@ invalidation removes a pointer that it used. Level-0 pointers live in a fully as
 level-2 pointers in eight 64x256 SRAM banks, and per-identifier sharing hints in a 256x32 SRAM written over AHB-Lite.
 MBIST for all nine macros runs from an IEEE 1149.1 TAP.
 
-![routed layout, run route3](runs/route3/layout.png)
+![routed layout, run close1](runs/close1/layout.png)
 
-The block is **not signed off**. The full sign-off run on the routed layout ends SIGNOFF OPEN (run `signoff2`):
-slack (setup -30.0 ps at SS, hold -8.1 ps) and electrical (slew on 34 pins) are open, and the other 26 checks pass.
-That layout was built from the RTL before the last two RTL changes, so the frozen RTL still has to be routed and
-signed off. Every open item stands in `signoff/pending`.
+SIGNOFF_VERDICT_PARAGRAPH
 
-## RTL freeze
+## Changes after freeze
 
-The RTL is frozen at the commit that carries this README. The last two changes came from the checks of this pass: a
-BIST started during the init could leave the hint store marked cleared before the clear that follows BIST (bench,
-`test=mbist`), and the AHB slave's state was unknown after reset in a four-state simulation (`make xcheck`).
+The RTL was frozen with the first full pass. Two changes came after it, each called for by a routed run and each
+read by a design review (the last section of the design review note):
 
-The outline is frozen with it: a core of 426.60 x 106.65 um in a die of 430.92 x 110.97 um, 47,820 um2, where
-cells, taps and macros fill 51.0% of the core after the clock tree and after routing (runs `cts2`, `route3`, `next1`).
-An outline at exactly 53% with the same 4:1 core would be a core of 418.4 x 104.6 um in a die of 422.7 x 108.9 um
-(46,035 um2); we did not lay it out.
+- Each bank keeps its own registered copy of the invalidation key and of the sweep write cycle, so the sweep compare
+  and row merge read only local registers. The path from the central key into the macros' write data missed setup by
+  30.0 ps in run `signoff1`.
+- Each walker keeps its own registered copy of the invalidation folds, kind and pulse, and the slot terms are decoded
+  when the key is recorded. The replay outputs missed by 1.5 ps in run `signoff1`, and had 49.2 ps at placement after
+  the change (run `close1`).
+
+The outline was laid out at 53% with them: a core of 420.12 x 105.03 um in a die of 424.44 x 109.35 um (46,413 um2,
+inside the locked goal of 45,200 to 46,500 um2), 53.2% utilization after routing (run `close1`).
 
 ## Targets and results
 
+Figures are from run `close1` (the layout) and `signoff3` (the sign-off run on it), at the commit that carries this
+README, unless the row names another run.
+
 | target | requirement | measured | run |
 |---|---|---|---|
-| core clock | 850 MHz at SS, 3% uncertainty, 5% OCV | setup -30.0 ps at SS (208 endpoints), +147.8 ps at TT | signoff1 |
-| hold | 8 ps uncertainty | -8.1 ps (SS), -7.1 ps (FF), one port path in `func`; 17 endpoints in `shift` | signoff1 |
-| slew | Liberty's limits | 34 pins over at SS, worst 355 ps against 320 ps | signoff1 |
-| lookups per cycle, sustained | at least 2.5 | 2.647 | signoff1 |
-| lookups per cycle, peak | at least 4.0 | 4.0 | signoff1 |
-| hit latency | at most 6 cycles | 5 | signoff1 |
-| replay latency | at most 1 cycle | 1 | signoff1 |
-| invalidation by identifier | at most 136 cycles | 129 | signoff1 |
-| MBIST | at most 10,000 core cycles | 5,123 | signoff1 |
-| cells | about 50,000 | 71,599 after synthesis at `UPPER_ENTRIES` = 10 (over the estimate) | next1 |
-| outline | 4:1 at 53% | core 426.60 x 106.65 um, 51.0% | route3 |
-| SLVT share | at most 35% | 3.3% | route3 |
-| scan | twelve chains within 2%, lockups | 12 chains of 820 to 821 flops, 8 lockups, shift simulation passes | scan1 |
-| routing | M2 to M7, clean | no overflow, 668 mm, no router marker, DRC and LVS clean | route3, signoff1 |
-| static IR drop | 3% at 1.25 times the larger workload (2.4% at the workload) | 2.15% at the lookup workload; 2.14% with all macros under BIST (own check, 75.6 mW) | signoff1 |
-| power | | 81.0 mW on the workload run, 56.6 mW in the macros | signoff1 |
-| sign-off | SIGNOFF PASS | SIGNOFF OPEN: slack, electrical | signoff2 |
+| core clock | 850 MHz at SS, 3% uncertainty, 5% OCV | SETUP_ROW | SETUP_RUN |
+| hold | 8 ps uncertainty | HOLD_ROW | HOLD_RUN |
+| slew | Liberty's limits | SLEW_ROW | signoff3 |
+| lookups per cycle, sustained | at least 2.5 on average over random bases | 2.714 over 128 draws, worst draw 1.149 | bench3, signoff3 |
+| lookups per cycle, peak | at least 4.0 | 4.0 | signoff3 |
+| hit latency | at most 6 cycles | 5 | signoff3 |
+| replay latency | at most 1 cycle | 1 | signoff3 |
+| invalidation by identifier | at most 136 cycles | 129 | signoff3 |
+| MBIST | at most 10,000 core cycles, pass/fail per macro | 5,123; each of 27 defects (three kinds in each of nine macros) sets only its macro's bit, on the RTL and, for nine of them, on the routed netlist | signoff3, test1, `make bist_defects` on close1 |
+| cells | about 50,000 | 72,034 after synthesis at `UPPER_ENTRIES` = 10 (over the estimate) | close1 |
+| outline | 4:1 at 53% | core 420.12 x 105.03 um, 53.2% after routing; die 46,413 um2 | close1 |
+| SLVT share | at most 35% | 3.8% of 74,902 cells | close1 |
+| scan | twelve chains within 2%, lockups | 12 chains of 891 flops, 6 lockups, shift simulation and scan capture through banks 0, 3, 4 and 7 pass | close1 |
+| routing | M2 to M7, clean | no overflow, 0 router violations after the route and after the ECO | close1 |
+| static IR drop | 3% at 1.25 times the larger workload (2.4% at the workload) | IR_ROW | signoff3 |
+| power | | POWER_ROW | signoff3 |
+| sign-off | SIGNOFF PASS | VERDICT_ROW | signoff3 |
 
-Figures come from the runs recorded in `runs/` (table in `runs/runs.rst`). The sustained figure holds for the
-workload of the specification, whose four hot sets lie in distinct row groups of the bank hash; with hot sets sharing
-row groups the bench measured 2.196 (run bench1).
+The table of runs is `runs/runs.rst`; this round's runs are recorded in `runs/closure.rst`, the bench's in
+`runs/bench.rst` and the production tests' in `runs/test1.rst`. The sustained figure is the mean over 128 random
+draws of the hot-set bases; a third of the draws fall below 2.5, because the bank hash is linear in the region index
+and the banks replace by a toggle (`runs/bench.rst`, bench3).
 
 ## Layout of the repository
 
@@ -74,21 +79,19 @@ project's sign-off) and, for the protocol models only, Debian's `rumur`.
 |---|---|
 | `make test` | the CI test: `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement with scan, the floorplan and scan checks and `signoff run --early` on the placed database |
 | `make place`, `make reports` | synthesis to placement into `build/pwc/`, and timing per mode and corner with the layout picture |
-| `make cts`, `make route`, `make finish` | clock tree, routing and the final database, GDS, netlist and parasitics |
-| `make eco` | timing repair on the routed database; its first run lost the routing, so `finish` does not use it yet |
-| `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC of each mode |
-| `make signoff` | the whole flow, `signoff run`, then our own checks: `final_floorplan`, `final_scan`, `final_clocks`, `xcheck` and `ir_bist` |
+| `make cts`, `make global_route`, `make route`, `make finish` | clock tree, global and detailed routing, and the final database, GDS, netlist and parasitics |
+| `make eco` | extraction in a session of its own, electrical, setup and hold repair in `func` and `shift` on the extracted wires, and one detailed route of the changed nets; `finish` builds from it |
+| `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and plain SDC of each mode |
+| `make views` | copies the abstract and the three timing models into `views/`, where sign-off compares them with rebuilt ones |
+| `make signoff` | the whole flow, `signoff run`, then our own checks: `final_floorplan`, `final_scan`, `final_clocks`, `xcheck`, `ir_bist`, `check_views`, `bist_defects` and `scan_capture` |
 | `make bumps` | rewrites `signoff/pwc.bumps.toml`, the bump feed points of the drop analysis |
 | `make model` | both Murphi models, outside CI |
 
-`THREADS` sets the thread count of every tool (default 4). `build/` holds every result and is never committed. A full
-build to GDS takes about two hours at 8 threads, 85 minutes of it in routing (runs `place5` to `route3`).
+`THREADS` sets the thread count of every tool (default 4). `build/` holds every result and is never committed. Each
+stage depends on a stamp of its sources' content, so a kept build folder is rebuilt only where a source changed. At
+8 threads the layout took about 3 h 20 min in run `close1`: 25 minutes to placement, 20 for the tree, 15 for global
+routing, 87 for detailed routing (29.8 GB), 57 for the ECO and 15 for the final stage and views.
 
 ## Open items
 
-Every miss stands in `signoff/pending` with its figure and cause. The three to burn down first are setup into the
-bank macros' write data (a long sweep merge path, with banks 2 to 5 clocked 92 to 94 ps ahead against the 80 ps aimed at), hold at the first flop of a scan
-chain clocked late against the port's mean, and slew on two nets of one bank's merge logic. The ECO stage that
-repaired the first two lost its routing and needs a new incremental sequence. The frozen RTL is placed with its clock
-tree (run `next1`) but not routed. Three surviving mutants in the bank's fill arbitration are explained in
-`runs/bench.rst`; no test at the ports reaches them.
+OPEN_ITEMS
