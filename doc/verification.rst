@@ -468,18 +468,30 @@ Each was seen to fail once on a bad input, named in the last column.
        chains at once on the routed netlist
      - seven broken copies of the database (run ``scan1``)
    * - ``final_floorplan``
-     - 4:1 outline, utilization at most 53% without fill, SLVT at most 35%,
-       macro row and orientation, pin sides, routing layers
-     - a copy of the placed database with one bank macro turned R180
+     - 4:1 outline, utilization of 52% to 54% without fill (45% to 54% at
+       placement, before the tree and repair), SLVT at most 35%, macro row and
+       orientation, pin sides, routing layers
+     - a copy of the placed database with one bank macro turned R180, and the
+       placed database of ``close1`` judged as a final one (51.7%)
    * - ``final_clocks``
-     - skew, insertion delay, macro lead and clock pin slew from the clock
-       reports of every mode at SS, TT and FF, against the limits of the
-       specification's Clock tree section
-     - a report with a macro lead outside 60 to 110 ps
+     - skew, insertion delay and clock pin slew from the clock reports of every
+       mode at SS, TT and FF, against the limits of the specification's Clock
+       tree section, and each macro's lead at SS within 15 ps of the lead that
+       the tree stage aimed for it
+     - a report with a macro lead outside 60 to 110 ps (the earlier fixed
+       range), and the aimed leads of ``close1`` with bank 2's raised by 30 ps
    * - ``ir_bist``
      - the static drop with all nine macros under BIST, from a gate-level run
        of MBIST through the TAP on the final netlist, fed from the bump points
      - a limit of 1.5% in a copy of the limits
+   * - ``check_views``
+     - the abstract, the three timing models and the SDC of each mode against
+       the RTL's ports: names, directions, widths, pin edges and layers,
+       supply pins, obstructions, and each model's port timing against the
+       inside budgets
+     - a walker pin moved into another quarter, a pin on M6, a model without
+       ``mnt_done``, a model with a narrowed bus, an SDC exception without its
+       reason, and a missing file
    * - ``bumps``
      - writes the bump feed points for sign-off's drop analysis, 50 um pitch
        per rail, VSS offset by 25 um in both directions, points every 2 um on
@@ -488,9 +500,9 @@ Each was seen to fail once on a bad input, named in the last column.
 
 Two more gate-level tests run on demand with ``make bist_defects`` and ``make
 scan_capture``, on ``final.v`` and the chain list of the build, or on another
-layout's through ``CHECKS_NETLIST`` and ``CHECKS_CHAINS``. They are not part of
-``make signoff`` yet. Both were run on the routed netlist of ``route3`` (run
-``test1``).
+layout's through ``CHECKS_NETLIST`` and ``CHECKS_CHAINS``. ``make signoff``
+runs them after the checks above. Both were first run on the routed netlist of
+``route3`` (run ``test1``) and both passed on that of ``close1``.
 
 .. list-table::
    :header-rows: 1
