@@ -62,6 +62,9 @@
       "tb/pwc_tb.sv"
     ],
     "inc": [],
+    "defines": [
+      "PWC_COUNT_MACRO_ENABLES"
+    ],
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",

@@ -132,4 +132,11 @@ module fakeram7_256x32 (
         end
     end
 
+`ifdef PWC_COUNT_MACRO_ENABLES
+    // ENABLE COUNT
+    always @(posedge clk)
+        if (ce_in === 1'b1)
+            pwc_macro_enables::hint++;
+`endif
+
 endmodule

@@ -136,4 +136,13 @@ module fakeram7_64x256 (
         end
     end
 
+`ifdef PWC_COUNT_MACRO_ENABLES
+    // ENABLE COUNT
+    // The bench checks the enabled cycles of every macro against the specification, by the bank number of the
+    // instance path, and 8 stands for a path without one.
+    always @(posedge clk)
+        if (ce_in === 1'b1)
+            pwc_macro_enables::bank[(index < 0) ? 8 : index]++;
+`endif
+
 endmodule

@@ -1,4 +1,11 @@
 `timescale 1ns/1ps
+
+// Enabled cycles of each macro, counted by the bench's macro models
+package pwc_macro_enables;
+  longint unsigned bank [9];                  // bank macros 0 to 7, and 8 for a path without a bank number
+  longint unsigned hint;
+endpackage
+
 module pwc_tb;
 
   localparam int FILL_WINDOW = 48;
@@ -2342,6 +2349,8 @@ module pwc_tb;
     test_upper_rewrite();
     test_parked_fill_dropped();
     test_hint_fills();
+    test_fill_dropped_at_limit();
+    test_macro_enables();
   endtask
 
   // Bank fills while all four walkers keep one bank busy with lookups. Each
@@ -2679,6 +2688,84 @@ module pwc_tb;
     end
   endtask
 
+  // A bank fill that waits at the age limit while walker 1 looks up its bank
+  // in every cycle, and an invalidation that matches nothing accepted 4 to 14
+  // cycles after the fill. The read waits 4 cycles and goes in the 7th cycle
+  // after the fill's acceptance, and the write waits 4 more and goes in the
+  // 13th, so the flush in the cycle after the invalidation's acceptance meets
+  // the fill waiting, reserving its bank or going. The fill is dropped when
+  // the invalidation comes by the 12th cycle and written when it comes from
+  // the 13th. Every lookup is answered, and a second fill under the same load
+  // after the sweep is written. Every bank meets the flush in the cycles in
+  // which its read and its write reserve it.
+  task automatic test_fill_dropped_at_limit();
+    for (int offset = 4; offset <= 14; offset++)
+      if (offset != 6 && offset != 12)
+        fill_dropped_round(3'(offset), offset);
+    for (int bank = 0; bank < 8; bank++) begin
+      fill_dropped_round(bank[2:0], 6);
+      fill_dropped_round(bank[2:0], 12);
+    end
+  endtask
+
+  task automatic fill_dropped_round(bit [2:0] bank, int offset);
+    int accepts;
+    int slot;
+    int fill_tag;
+    int tags [$];
+    longint accepted;
+    longint at;
+    response_t r;
+    bit [15:0] asid;
+    bit [26:0] key [2];
+    bit [35:0] ptr [2];
+    asid = 16'h0F0F;
+    for (int i = 0; i < 2; i++) begin
+      key[i] = va_in_bank(bank, 6'(58 + i), 9'h0F5 + 9'(2 * i), 9'h0F6 + 9'(offset));
+      ptr[i] = 36'h4_0000 + 36'(256 * bank) + 36'(2 * offset + i);
+    end
+    slot = take_slot(0);
+    wait_response(0, queue_lookup(0, slot, 2'd2, key[0], asid, VMID_MAIN, 0), r);
+    wait_cycles(8);
+
+    accepts = mnt_accepts.size();
+    at = cycle + 6;
+    for (int i = 0; i < 32; i++)
+      tags.push_back(queue_lookup(1, i, 2'd2, va_in_bank(bank, 6'(i), 9'h0F3, 9'h0F4), asid, VMID_MAIN, at));
+    fill_tag = queue_fill(0, slot, make_fill(2'd2, key[0], asid, VMID_MAIN, 1'b0, ptr[0], 5'h7), at + 8);
+    queue_inval(2'd1, VMID_OTHER, 16'h0, 27'h0, at + 8 + offset);
+    wait_fill_accepted(fill_tag, accepted);
+    foreach (tags[i])
+      wait_response(1, tags[i], r);
+    while (mnt_dones.size() <= accepts)
+      @(posedge core_clk);
+    if (accepted != at + 8 || mnt_accepts[accepts] != at + 8 + offset)
+      bench_error($sformatf("fill at %0d and invalidation at %0d, planned %0d and %0d", accepted, mnt_accepts[accepts],
+                            at + 8, at + 8 + offset));
+    wait_cycles(FILL_WINDOW);
+    if (offset <= 12)
+      expect_lookup(3, 2'd2, key[0], asid, VMID_MAIN, 1'b0, 2'd2, 36'h0,
+                    $sformatf("fill to bank %0d under load, invalidation %0d cycles after it", bank, offset));
+    else
+      expect_lookup(3, 2'd2, key[0], asid, VMID_MAIN, 1'b1, 2'd2, ptr[0],
+                    $sformatf("fill to bank %0d under load, invalidation %0d cycles after it", bank, offset));
+
+    // the slot's walk began before the invalidation, so the second fill takes a new lookup
+    slot = take_slot(2);
+    wait_response(2, queue_lookup(2, slot, 2'd2, key[1], asid, VMID_MAIN, 0), r);
+    at = cycle + 6;
+    tags.delete();
+    for (int i = 0; i < 32; i++)
+      tags.push_back(queue_lookup(1, i, 2'd2, va_in_bank(bank, 6'(i), 9'h0F3, 9'h0F4), asid, VMID_MAIN, at));
+    fill_tag = queue_fill(2, slot, make_fill(2'd2, key[1], asid, VMID_MAIN, 1'b0, ptr[1], 5'h7), at + 8);
+    wait_fill_accepted(fill_tag, accepted);
+    foreach (tags[i])
+      wait_response(1, tags[i], r);
+    wait_cycles(FILL_WINDOW);
+    expect_lookup(3, 2'd2, key[1], asid, VMID_MAIN, 1'b1, 2'd2, ptr[1],
+                  $sformatf("fill to bank %0d under load after a fill dropped %0d cycles after its acceptance", bank, offset));
+  endtask
+
   // A stale fill queued behind others, its slot reused right after it was accepted.
   task automatic test_stale_in_queue();
     int done_cycles;
@@ -2758,10 +2845,172 @@ module pwc_tb;
     invalidate(2'd3, 16'h0, 16'h0, 27'h0, done_cycles);
   endtask
 
+  // MACRO ENABLES
+  // The macro models count their enabled cycles at the rising edge, so the
+  // bench reads the counts at the falling edge. Entries 0 to 7 are the bank
+  // macros, 8 a 64x256 macro without a bank number in its path, 9 the hint
+  // macro.
+  typedef longint enables_t [10];
+
+  task automatic read_enables(output enables_t counts);
+    @(negedge core_clk);
+    for (int b = 0; b < 9; b++)
+      counts[b] = longint'(pwc_macro_enables::bank[b]);
+    counts[9] = longint'(pwc_macro_enables::hint);
+  endtask
+
+  function automatic string enables_text(enables_t counts);
+    string text;
+    text = "banks";
+    for (int b = 0; b < 8; b++)
+      text = {text, $sformatf(" %0d", counts[b])};
+    if (counts[8] != 0)
+      text = {text, $sformatf(", without a bank number %0d", counts[8])};
+    return {text, $sformatf(", hint %0d", counts[9])};
+  endfunction
+
+  task automatic check_enables(enables_t earlier, enables_t expected, string what);
+    enables_t later;
+    enables_t seen;
+    read_enables(later);
+    foreach (seen[i])
+      seen[i] = later[i] - earlier[i];
+    if (seen != expected)
+      bench_error($sformatf("macro enables for %s: %s, expected %s", what, enables_text(seen), enables_text(expected)));
+    else
+      $display("macro enables for %s: %s", what, enables_text(seen));
+  endtask
+
+  // Enabled cycles of every macro against the specification's rule (Macro
+  // enables): none in idle cycles, one read of its bank for a lookup of
+  // level 1, 2 or 3 and none for level 0, a read and a write of its bank for
+  // a bank fill, also for one that waits in the bank's second register, one
+  // hint read for every fill that reaches the head of the fill queue without
+  // waiting, one for an AHB access to a hint word and none for a register,
+  // 64 reads in every bank for a sweep and one write for each row that had a
+  // match, and the init's 64 row writes in every bank and 256 hint writes.
+  task automatic test_macro_enables();
+    int done_cycles;
+    int slot;
+    int tags [$];
+    bit [31:0] word;
+    bit [26:0] va [6];
+    bit [1:0] level [6];
+    bit [8:0] hash;
+    bit rows [int];
+    longint at;
+    enables_t earlier;
+    enables_t expected;
+    response_t r;
+    bit [15:0] asid;
+    asid = 16'h0E0E;
+
+    invalidate(2'd3, 16'h0, 16'h0, 27'h0, done_cycles);
+    wait_idle();
+
+    read_enables(earlier);
+    wait_cycles(100);
+    expected = '{default: 0};
+    check_enables(earlier, expected, "100 idle cycles");
+
+    for (int b = 0; b < 8; b++) begin
+      read_enables(earlier);
+      lookup(b % 4, 2'd2, va_in_bank(b[2:0], 6'(7 * b), 9'h0E1, 9'h0E2), asid, VMID_MAIN, r);
+      wait_cycles(4);
+      expected = '{default: 0};
+      expected[b] = 1;
+      check_enables(earlier, expected, $sformatf("a level-2 lookup in bank %0d", b));
+    end
+
+    va[0] = {9'h0E3, 9'h0E4, 9'h0E1};
+    read_enables(earlier);
+    lookup(0, 2'd1, va[0], asid, VMID_MAIN, r);
+    lookup(1, 2'd0, va[0], asid, VMID_MAIN, r);
+    lookup(2, 2'd3, va[0], asid, VMID_MAIN, r);
+    wait_cycles(4);
+    expected = '{default: 0};
+    hash = bank_hash(2'd1, va[0]);
+    expected[hash[2:0]]++;
+    hash = bank_hash(2'd2, va[0]);
+    expected[hash[2:0]]++;
+    check_enables(earlier, expected, "lookups of levels 1, 0 and 3");
+
+    // level 2 to bank 3, level 1, two of level 2 to bank 5 accepted in
+    // consecutive cycles, level 0 and level 3
+    level = '{2'd2, 2'd1, 2'd2, 2'd2, 2'd0, 2'd3};
+    va[0] = va_in_bank(3'd3, 6'd12, 9'h0E6, 9'h0E7);
+    va[1] = {9'h0E8, 9'h0E9, 9'h0EA};
+    va[2] = va_in_bank(3'd5, 6'd30, 9'h0EB, 9'h0EC);
+    va[3] = va_in_bank(3'd5, 6'd31, 9'h0ED, 9'h0EE);
+    va[4] = {9'h0EF, 18'h0};
+    va[5] = va_in_bank(3'd6, 6'd2, 9'h0F1, 9'h0F2);
+    for (int i = 0; i < 6; i++) begin
+      if (i == 3)
+        continue;
+      slot = take_slot(i % 4);
+      wait_response(i % 4, queue_lookup(i % 4, slot, level[i], va[i], asid, VMID_MAIN, 0), r);
+      wait_cycles(4);
+      read_enables(earlier);
+      at = cycle + 4;
+      tags.delete();
+      tags.push_back(queue_fill(i % 4, slot, make_fill(level[i], va[i], asid, VMID_MAIN, 1'b0, 36'h6_0000 + 36'(i), 5'h3), at));
+      if (i == 2)
+        tags.push_back(queue_fill(i % 4, slot, make_fill(level[3], va[3], asid, VMID_MAIN, 1'b0, 36'h6_0003, 5'h3), at));
+      foreach (tags[j])
+        wait_fill_accepted(tags[j], at);
+      wait_cycles(30);
+      expected = '{default: 0};
+      expected[9] = tags.size();
+      for (int j = i; j < i + tags.size(); j++)
+        if (level[j] == 2'd1 || level[j] == 2'd2) begin
+          hash = bank_hash(level[j], va[j]);
+          expected[hash[2:0]] += 2;
+          rows[{hash[2:0], hash[8:3]}] = 1;
+        end
+      check_enables(earlier, expected, (i == 2) ? "two level-2 fills to bank 5" : $sformatf("a level-%0d fill", level[i]));
+    end
+
+    // a sweep that matches nothing, then one that clears the rows filled above
+    read_enables(earlier);
+    invalidate(2'd0, VMID_OTHER, 16'h0BAD, 27'h0, done_cycles);
+    wait_cycles(4);
+    expected = '{default: 64};
+    expected[8] = 0;
+    expected[9] = 0;
+    check_enables(earlier, expected, "a sweep that matches nothing");
+    read_enables(earlier);
+    invalidate(2'd3, 16'h0, 16'h0, 27'h0, done_cycles);
+    wait_cycles(4);
+    foreach (rows[key])
+      expected[key / 64]++;
+    check_enables(earlier, expected, $sformatf("an invalidation of all with %0d rows filled", rows.size()));
+
+    read_enables(earlier);
+    ahb_write(12'h168, 32'h0);
+    ahb_read(12'h168, word);
+    ahb_read(12'h400, word);
+    ahb_read(12'h408, word);
+    wait_cycles(4);
+    expected = '{default: 0};
+    expected[9] = 2;
+    check_enables(earlier, expected, "an AHB write and read of a hint word and two register reads");
+
+    read_enables(earlier);
+    pulse_core_reset(4);
+    wait_readies(1000, "after the core reset of the macro enable test");
+    wait_cycles(4);
+    expected = '{default: 64};
+    expected[8] = 0;
+    expected[9] = 256;
+    check_enables(earlier, expected, "a core reset and its init");
+  endtask
+
   // MBIST
   task automatic test_mbist();
     bit [63:0] status;
     int polls;
+    enables_t enables_before;
+    enables_t enables_expected;
     bit [26:0] region;
     bit [35:0] ptr;
     region = {9'h077, 9'h066, 9'h055};
@@ -2787,6 +3036,7 @@ module pwc_tb;
     bist_active = 1;
     all_ones_pulses = 0;
     mnt_done_pulses = 0;
+    read_enables(enables_before);
     tap_instruction(4'h8);
     tap_data(2, 64'h1, status);
     ready_low_span = -1;
@@ -2802,6 +3052,11 @@ module pwc_tb;
       bench_error($sformatf("MBIST_STATUS %h at the end, done and pass expected", status[27:0]));
     figure_mbist = int'(status[27:12]);
     wait_readies(2000, "after BIST");
+    // March C- runs 20 operations on each address, rows 0 to 63 of the bank macros, and the init follows
+    enables_expected = '{default: 20 * 64 + 64};
+    enables_expected[8] = 0;
+    enables_expected[9] = 20 * 256 + 256;
+    check_enables(enables_before, enables_expected, "a BIST run and its init");
     $display("MBIST_STATUS %h after %0d polls: %0d core cycles of March C-", status[27:0], polls, figure_mbist);
     $display("walker ready low for %0d core cycles from the start of BIST to the end of its init", ready_low_span);
     // Started with the block idle, a good part counts the 5,123 cycles of the BIST mux.
