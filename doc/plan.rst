@@ -171,6 +171,41 @@ BIST start and end
 - The init after BIST clears the banks and the hint store. It gives no replay pulse and no ``mnt_done``, and the upper
   array keeps its entries, since losing a cached entry needs no replay.
 
+Macro enables
+-------------
+
+A macro's chip enable is high only in a cycle in which the block reads or writes it for one of the causes below. In
+every other cycle, and whenever ``scan_en`` is high, it is low, so an idle block enables no macro.
+
+=====================  ==========================================================  ===================================
+macro                  cause                                                       enabled cycles
+=====================  ==========================================================  ===================================
+bank                   a lookup of level 1 or 2 (3 reads as 2) granted to the      one read of the lookup's row
+                       bank; level-0 and killed lookups need no bank
+bank                   a bank fill, in cycles that no lookup, sweep or flush       one read and one write of its row
+                       takes
+bank                   a sweep                                                     a read of each of the 64 rows, and
+                                                                                   a write of each row in which a way
+                                                                                   matched or had bad parity
+bank                   the init after a core reset or BIST                         a write of each of the 64 rows
+hint                   a fill at the head of the fill queue, once the store is     one read in each cycle in which it
+                       cleared, outside BIST and in a cycle that no AHB access     heads the queue
+                       takes
+hint                   an AHB read or write of a hint word                         one read or write
+hint                   the clear after a core reset or BIST                        a write of each of the 256 words
+all nine               MBIST                                                       20 March C- operations on each
+                                                                                   address, rows 0 to 63 of the bank
+                                                                                   macros and all 256 words of the
+                                                                                   hint macro
+=====================  ==========================================================  ===================================
+
+A lone bank fill therefore enables its bank for two cycles and the hint macro for one. A fill that heads the queue reads
+its hint word even when it is then dropped as stale or as level 3, and reads it again in each cycle it waits there. A
+fill flushed by an invalidation may have made its read and not its write. An invalidation enables every bank 64 times
+plus once for each row that it clears, register accesses enable no macro, and a BIST run enables each bank macro 1,280
+times and the hint macro 5,120 times before its init. The drop analysis takes every macro as accessed in every cycle
+(Power and drop), which bounds this rule from above.
+
 Throughput and the sustained workload
 -------------------------------------
 
