@@ -17,7 +17,7 @@ The bench builds with Verilator, with the RTL files of ``design.json`` and the
 simulation models of the two SRAM macros and the clock gate cell, and runs once
 for each test::
 
-   verilator --binary --timing -Wno-fatal -j 4 --top-module pwc_tb \
+   verilator --binary --timing -Wno-fatal -j 4 -DPWC_COUNT_MACRO_ENABLES --top-module pwc_tb \
        <rtl files> tb/fakeram7_64x256.v tb/fakeram7_256x32.v \
        tb/ICGx1_ASAP7_75t_R.v model/pwc_ref.sv tb/pwc_tb.sv -o pwc_tb_sim
    obj_dir/pwc_tb_sim +test=workload +period_ns=1.176
@@ -26,7 +26,8 @@ for each test::
 ``tck`` at 20 ns, with start phases that share no edge with the core clock.
 ``+seed`` selects the random streams. The bench keeps its own generators, so a
 run repeats whatever the simulator does with ``$urandom``. It writes no file,
-uses no DPI and never looks inside ``dut``. A watchdog ends a run after 250 us
+uses no DPI and never looks inside ``dut``. Its one view past the ports is
+the count of enabled cycles that the macro models keep (Macro enables below). A watchdog ends a run after 250 us
 of simulated time, and the workload after 800 us. The workload takes about 14 s and the other eleven runs
 about 8 s together. The macro models carry no defect unless a plusarg names one (Macro defects below).
 
@@ -79,7 +80,14 @@ Runs
        first, the second never written and the first dropped up to the fourth cycle; hint words applied
        to fills; in each bank a lone fill and two fills in consecutive cycles under a lookup every cycle,
        each read and write leaving exactly one cycle with no response at the planned distances; a lookup
-       accepted 14 or more cycles after a fill sees the new row and one 3 or fewer cycles after the old
+       accepted 14 or more cycles after a fill sees the new row and one 3 or fewer cycles after the old;
+       a bank fill under a lookup every cycle and an invalidation that matches nothing accepted 4 to 14
+       cycles after it, in every bank in the cycles in which the fill's read and its write reserve the
+       bank, the fill dropped up to the 12th cycle and written from the 13th, every lookup answered and a
+       second fill under load after the sweep written; the enabled cycles of every macro over idle
+       cycles, lookups of every level in every bank, fills of every level, two fills to one bank, a sweep
+       with no match and one with four matching rows, AHB hint and register accesses, and a core reset's
+       init
    * - ``+test=mbist``
      - IDCODE after TAP reset and with IDCODE loaded, BYPASS for ``0xF`` and an unused code, March C-
        started and polled through ``MBIST_STATUS`` to done and pass on all nine macros, the status word
@@ -93,7 +101,8 @@ Runs
        status word 0x1403600; BIST started 5, 30 and 150 cycles into the init after a core reset and in
        each cycle from 244 to 257, with one all-ones replay and ``mnt_done`` after one BIST and one init,
        an invalidation cut short by the reset completed by that ``mnt_done``, and a hint write that waits
-       through it all answered only after the clear and read back as written
+       through it all answered only after the clear and read back as written; the enabled cycles of
+       every macro over the first run and its init
    * - ``+test=bist_defects +sram_defect=each +sram_defect_macro=each``
      - 27 BIST runs through the TAP, each by the steps of the BIST note, with a stuck bit, an address
        fault and a coupling in each of the nine macros in turn; every run must read exactly that macro's
@@ -172,6 +181,67 @@ the address fault in the second element's read of word 45 after the write
 through word 37, and the coupling in the second element's read of word 21.
 The bench computes its expected fail bits from the same plusargs. Other
 faults (of the macro's data outputs, write enable or clock) are not modelled.
+
+Macro enables
+-------------
+
+The specification states when each macro is enabled (Macro enables). The
+ports cannot show it, since a read that no unit uses leaves no trace, so the
+macro models count the cycles in which their chip enable is high into the
+bench's package ``pwc_macro_enables`` when ``PWC_COUNT_MACRO_ENABLES`` is
+defined. ``design.json`` defines it for the bench, and sign-off passed it to
+the bench, mutant and gate-level builds of run ``mut1``. A bank macro counts under the bank number of its
+instance path (``u_bankN``), which the netlists keep, and under entry 8 when
+the path has none. The project's own Icarus runs compile the models without
+the define, as Verilog-2005.
+
+The bench reads the counts at the falling edge of ``core_clk``, away from the
+rising edge at which the models count, and compares their growth over each
+step of a directed sequence with the rule:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - banks 0 to 7
+     - hint
+   * - 100 idle cycles
+     - 0
+     - 0
+   * - a level-2 lookup in bank b
+     - 1 in bank b
+     - 0
+   * - lookups of levels 1, 0 and 3
+     - 1 in the level-1 bank, 1 in the level-2 bank
+     - 0
+   * - a lone fill of level 1 or 2
+     - 2 in its bank
+     - 1
+   * - two level-2 fills to one bank in consecutive cycles
+     - 4 in that bank
+     - 2
+   * - a lone fill of level 0 or 3
+     - 0
+     - 1
+   * - a by-ASID sweep that matches nothing
+     - 64 in every bank
+     - 0
+   * - an invalidation of all with four rows filled
+     - 64 in every bank, plus one for each filled row
+     - 0
+   * - an AHB write and read of a hint word, two register reads
+     - 0
+     - 2
+   * - a core reset and its init
+     - 64 in every bank
+     - 256
+   * - a BIST run and its init (``mbist`` run)
+     - 1,344 in every bank
+     - 5,376
+
+A sign-off bench may not reach inside the design, by a hierarchical name or
+a ``bind``, so the count lives in the models, which stand in for the kit's
+macros in every simulation of the block, RTL and netlist alike.
 
 Figures
 -------
@@ -441,6 +511,42 @@ slot of another ASID under a by-ASID invalidation, therefore passes. The bench
 groups the VA bits in fours from VA bit 20, as the block does, only to choose
 identifiers and VAs whose folds are all zeros or all ones. A block that
 grouped them otherwise would still have to replay every slot of those rounds.
+
+Mutants
+-------
+
+Sign-off's mutants check runs the twelve runs against 30 mutants drawn over
+all modules and 20 in control logic. Run ``mut1`` caught 28 of 30 and 19 of
+20. The bank macro's chip enable with ``fill_do_read`` stuck at 1 is caught
+by the macro enable check of the ``fills`` run. Three survivors stay:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - why no run can catch it
+   * - ``~sweep_access`` stuck at 1 in the bank's ``fill_slot``
+     - It lets a waiting fill read or write while a sweep or init owns the
+       bank, and no fill waits then. A sweep starts in t+1 together with the
+       flush, which empties every bank fill unit, the fill queue and F2, and
+       ``fill_ready`` and bank loads stay off until its last write. An init
+       follows a core reset, which clears the units, or a BIST run, which
+       starts only once every fill unit is idle or is aborted while a sweep
+       runs, and the fill port stays closed until the init ends.
+   * - ``fill_age != FILL_AGE_LIMIT`` stuck at 1 in the bank
+     - The age could pass 4 only in a cycle in which the operation at the
+       limit does not go. Its bank is reserved, so no lookup takes it, and by
+       the row above no sweep or init does, which leaves the flush. The unit
+       is then empty, so the age that passed 4 reserves nothing, and the next
+       fill loads it with zero as it starts.
+   * - ``asid_equal`` stuck at 1 in a walk slot's by-ASID match
+     - It only adds replays, which the specification allows without a limit.
+
+The ``fills`` run drives the nearest state that the ports reach for the two
+bank survivors: in every bank the flush meets a fill in the cycle in which
+its read or its write reserves the bank. A probe inside the design, in a
+scratch copy of the bench, confirmed that state in run ``mut1`` and found no
+cycle in any run with a fill waiting in a bank during a sweep or init.
 
 Checks on the netlist and layout
 --------------------------------

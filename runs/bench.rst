@@ -128,3 +128,68 @@ The before column is a mutants run and a hand-built bench of the earlier replay 
 simulation times are Verilator's own CPU figures for one run. The other figures are unchanged (``lookups_per_cycle``
 2.647). The bench's ``lock`` check compared nothing in this checkout. Coverage and the gate simulation were not run,
 and the mutant of survivor 21 was not built by hand.
+
+mut1
+----
+
+``signoff run signoff/pwc.toml -j 3 --only lock,design,bench`` and ``--only mutants``, on the RTL of ``mut2``. Three
+survivors of ``bench2`` sat in the bank's fill arbitration, and the draw still holds them (now numbers 19, 94 and 97).
+
+The chip-enable survivor (``fill_do_read`` stuck at 1 in the bank macro's ``ce``) reads the macro in every idle cycle.
+No output shows that, and the specification did not say when a macro may be enabled. It now does (Macro enables): only
+for a lookup, a fill read or write, a sweep read or store, an init write, a hint read or AHB hint access, a hint clear
+and BIST. The bench cannot look inside the design, so the macro models count their enabled cycles into a package of
+the bench under the define ``PWC_COUNT_MACRO_ENABLES``, and a directed sequence at the end of ``test=fills`` compares the
+counts with the rule, as ``test=mbist`` does over a BIST run and its init. The mutant now fails ``test=fills``::
+
+    error: cycle 23031: macro enables for 100 idle cycles: banks 0 0 0 100 0 0 0 0, hint 0, expected banks 0 0 0 0 0 0 0 0, hint 0
+    error: cycle 23044: macro enables for a level-2 lookup in bank 0: banks 1 0 0 12 0 0 0 0, hint 0, expected banks 1 0 0 0 0 0 0 0, hint 0
+
+A copy of the RTL in the build folder with the mutant written into ``u_bank3`` failed ``test=fills`` with the same
+lines and ``test=mbist`` with ``banks 1344 1344 1344 2229 ...`` for a BIST run and its init.
+
+The other two change nothing that the ports can see, for these reasons:
+
+- ``~sweep_access`` stuck at 1 in ``fill_slot`` (survivor 19) lets a waiting fill read or write while a sweep or init
+  owns the bank. No fill waits then. A sweep's first cycle is t+1, the cycle of the flush (``fill_drop``), which
+  empties every bank's fill unit, the fill queue and stage F2, and ``fill_ready`` stays low and no bank load happens
+  until the sweep's last write. An init follows a core reset, which clears the units, or a BIST run, which takes the
+  macros only once every fill unit is idle or is aborted while it waits for a sweep, whose flush emptied them. The fill
+  port stays closed until the init ends.
+- ``fill_age != FILL_AGE_LIMIT`` stuck at 1 (survivor 94) lets the age pass 4. At 4 the bank reads as reserved, no
+  lookup is granted, and the operation goes in that cycle unless a sweep or init owns the bank, which the point above
+  rules out, or the flush comes. After a flush the age reads 5 in the mutant and 4 in the design, but the unit is empty
+  so ``reserved`` is low either way, and the next fill loads the age with zero as it starts.
+
+A new directed case in ``test=fills`` drives the nearest states that the ports reach: an invalidation accepted 4 to 14
+cycles after a bank fill while walker 1 looks up the bank in every cycle, so that in every bank the flush meets the
+fill's read and its write in the cycle in which each reserves the bank. It checks that the fill is dropped up to the
+12th cycle and written from the 13th, that every lookup is answered and that the next fill under load is written. It
+fails on a copy of the RTL with ``FILL_AGE_LIMIT`` at 5 in ``u_bank5`` (``fill to bank 5 under load, invalidation 13
+cycles after it``). Copies with survivor 19 in ``u_bank5`` and survivor 94 in ``u_bank0`` passed all twelve runs, and a
+probe inside the design, in a scratch copy of the bench, showed the age at 5 in the mutant's bank 0 after the flush and
+no cycle in any run with a fill waiting in a bank during a sweep or init. Both stay listed. Survivor 21 in the walk
+slots stays as ``mut2`` left it. On the real RTL::
+
+    PASS  design       14 of 14 items passed, 9 s
+    PASS  bench        17 of 17 items passed, 111 s
+    PASS  mutants      2 of 2 items passed, 384 s
+    all: 93.333 % (at least 85), 28 of 30 caught (1 others proved equivalent)
+    control: 95 % (at least 70), 19 of 20 caught (0 others proved equivalent)
+
+=============================  ==========  ==========
+figure                         mut2        mut1
+=============================  ==========  ==========
+mutants caught, all            28 of 30    28 of 30
+mutants caught, control        18 of 20    19 of 20
+``test=fills`` core cycles     14,061      24,022
+``test=fills`` simulation      0.24 s      0.41 s
+mutants check                  353 s       384 s
+=============================  ==========  ==========
+
+The ``test=fills`` figures come from hand-built benches of the two versions, with the median of three of Verilator's
+own CPU times for one run. The bench check took 111 s, most of it the build and the workload's 128 draws. The other
+figures are those of ``bench3`` (``lookups_per_cycle`` 2.714). The gate simulation was run once with the counting
+models, on the synthesized netlist of the RTL before ``mut2`` (``signoff run --only gatesim``): all twelve runs passed
+from three random starts and from all ones. The final netlist was not simulated, since this checkout holds no routed
+database. Coverage was not run, and the bench's ``lock`` check compared nothing in this checkout.

@@ -55,10 +55,12 @@ bench2     2.647              peak 4.0, hit latency 5,         bench and mutants
 test1      2.647              27 of 27 BIST runs with a        defect and note runs join the bench;
                               defect fail exactly their        gate-level BIST defects and scan
                               macro, as 9 of 9 at gate level   capture pass on ``route3``
+mut1       2.714              mutants 28 of 30 and 19 of 20    macro enables specified and counted; two
+                              caught                           bank survivors shown redundant
 =========  =================  ===============================  =========================================
 
 The records of the runs are ``synth.rst`` (runs ``synth1`` and ``synth2``) and ``place.rst`` (runs ``place1`` to
-``place4``), ``backend.rst`` (runs ``scan1``, ``cts1`` and ``route1``, where ``groute`` is global routing) and ``bench.rst`` (runs ``bench1`` and ``bench2``). Run
+``place4``), ``backend.rst`` (runs ``scan1``, ``cts1`` and ``route1``, where ``groute`` is global routing) and ``bench.rst`` (runs ``bench1``, ``bench2``, ``bench3``, ``mut2`` and ``mut1``). Run
 ``place2`` stopped in its placement stage on a script error and decided nothing. Routing and the decks were first reached by ``route3``
 and ``signoff1``.
 
