@@ -388,7 +388,8 @@ total                                                   about 450 ps of 610.7 ps
 Placed (run ``close1``), the worst replay output took 561.5 ps with ideal clocks, 49.2 ps inside the budget. The
 fan-out took 146 ps rather than 60, because the placer kept each walker's copies 66 to 77 um from its slots, between
 them and the maintenance pins. Nothing in the floorplan holds them there, so a later placement may spread them
-further. After routing and the ECO no replay output is among the worst paths of ``func`` at SS.
+further. After routing and the ECO no replay output is among the five worst ``core_clk`` paths of ``func`` at SS
+in run ``signoff3``, whose fifth path has +9.9 ps.
 
 Sizes
 -----

@@ -128,3 +128,39 @@ The first final netlist did not compile in Icarus (``make xcheck``)::
 
 The ECO's slew splits had named three buffers exactly like their output nets. The final stage now gives such a cell a
 suffix before it writes the database and the netlist (3 cells renamed), and it was run again.
+
+signoff3
+--------
+
+``signoff run signoff/pwc.toml -j 10 --record`` on the layout of ``close1``, 23 minutes at a peak of 9.9 GB::
+
+    figures: ... synth_cells=72039 die_area_um2=46413 core_area_um2=44125 cell_area_um2=10560
+      wire_length_um=6.7688e+05 power_mw=84.898 period_ns=1.176 setup_slack_ns=0.004379 hold_slack_ns=0.009814
+    SIGNOFF FAIL pwc (not signed off): 25 passed; failed: rtl, ir, slack, electrical
+
+- ``slack`` and ``electrical`` passed every path and pin. They failed only on their pending rows, which named the
+  misses of ``signoff1`` (``nothing fails under the pending row pwc:slack: remove the row``). Both rows are removed.
+- ``ir`` read ``drop/VDD: 2.7213 % (at most 2.4), 19 mV at u_hint.u_sram.u_macro (6.34, 86.352)``. The bump lattice is
+  centred on the die, and on this die its first VDD column stands 47 um in from the west edge, where the hint macro
+  sits. On ``route3``'s wider die it stood 3 um in, and the drop was 2.15%. Our BIST-case check read the same 2.72%. A
+  lattice with its first VDD column 12.5 um in from the west edge read 2.40% in that check, still just over, so that
+  change was not kept. The next step is a denser M9 and M8 feed at the west end.
+- ``rtl`` read ``80 of 10760 registers' next states differ from the RTL``, all in the AHB slave. The final netlist
+  matches synthesis (``equiv``), and the gate simulation and the AHB bench runs pass. We have not found the cause.
+- ``goals`` passed, the die of 46,413 um2 among them. ``rebuilt`` compared the committed abstract and models with
+  those that ``make handoff`` built from this layout, and passed.
+
+Our own checks on the same layout:
+
+================  =======  =================================================================================
+check             result   figures
+================  =======  =================================================================================
+final_floorplan   pass     outline 420.12 x 105.03 um (4:1), utilization 53.2%, SLVT 3.8% of 74,902 cells
+final_scan        pass     12 chains of 891 flops, 6 lockup latches, shift simulation through all chains
+final_clocks      pass     skew 47.1 ps at SS (58.8), macro leads 38.9 to 91.7 ps, each within 15 ps of its aim
+xcheck            pass     no control output unknown after the three resets
+ir_bist           fail     VDD 2.72% (19.05 mV) at 77.0 mW with every macro under BIST, VSS 1.52%
+check_views       pass     abstract, three models and three SDC files against the RTL's ports
+bist_defects      pass     nine macros, one defect each, only the macro's own fail bit set
+scan_capture      pass     banks 0, 3, 4 and 7, write, read and response captured through the chains
+================  =======  =================================================================================

@@ -24,6 +24,10 @@ eco1       ECO          +5.4 (3)   not read  +10.3 (3)    0         2.0 M  not r
 signoff1   sign-off     -30.0      -2,119    -7.1         n/a       0 (5)  10,266 (6)  first full sign-off run
 signoff2   sign-off     -30.0      -2,119    -7.1         n/a       0 (5)  10,266 (6)  SIGNOFF OPEN, recorded
 next1      clock tree   +11.3      0         +14.6        n/a       n/a    23,197 (1)  frozen RTL placed
+outline1   clock tree   0 (7)      0         not read     n/a       n/a    22,596 (1)  53% outline, hold margins
+cts3       clock tree   0 (7)      0         not read     n/a       n/a    22,789 (1)  stopped for the replay change
+close1     ECO, final   +4.4       0         +9.8         0         0      23,483 (1)  closure layout
+signoff3   sign-off     +4.4       0         +9.8         n/a       0 (5)  10,560 (6)  SIGNOFF FAIL: ir, rtl
 eco2       ECO          +10.0 (7)  0         +10.3 (7)    n/a       n/a    not read    route needs ~25 GB
 =========  ===========  =========  ========  ===========  ========  =====  ==========  ==========================
 
@@ -39,6 +43,8 @@ eco2       ECO          +10.0 (7)  0         +10.3 (7)    n/a       n/a    not r
 nothing either.
 
 (6) Standard-cell area without fill, taps or macros, as sign-off counts it.
+
+(7) At placement, with ideal clocks; both runs were stopped in the tree's hold repair.
 
 (7) On the repaired database of ``route3`` before its detailed route, one corner a session on the extraction of the
 routed database. The changed nets have no wires yet, so the figures are estimates.

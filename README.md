@@ -9,7 +9,11 @@ MBIST for all nine macros runs from an IEEE 1149.1 TAP.
 
 ![routed layout, run close1](runs/close1/layout.png)
 
-SIGNOFF_VERDICT_PARAGRAPH
+The block is **not signed off**. The sign-off run on the closure layout ends SIGNOFF FAIL (run `signoff3`): 25
+checks pass, slack and electrical pass on every path and pin and failed only on their stale pending rows, and two
+checks are open. The static drop is 2.72% against 2.4% at the hint macro on the die's west end (`ir`), and the
+AHB slave's registers differ from the RTL in the RTL comparison (`rtl`), which is not yet diagnosed. Our own BIST-case
+drop check fails at the same macro. Every open item stands in `signoff/pending`.
 
 ## Changes after freeze
 
@@ -33,9 +37,9 @@ README, unless the row names another run.
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| core clock | 850 MHz at SS, 3% uncertainty, 5% OCV | SETUP_ROW | SETUP_RUN |
-| hold | 8 ps uncertainty | HOLD_ROW | HOLD_RUN |
-| slew | Liberty's limits | SLEW_ROW | signoff3 |
+| core clock | 850 MHz at SS, 3% uncertainty, 5% OCV | func and mbist: +4.4 ps at SS, +218.1 ps at FF; shift: +456.7 ps at SS; TNS 0 | close1, signoff3 |
+| hold | 8 ps uncertainty | func and mbist: +11.4 ps at SS, +9.8 ps at FF; shift: +13.5 ps at SS, +10.1 ps at FF | close1, signoff3 |
+| slew | Liberty's limits | no pin over its limit at SS or FF | signoff3 |
 | lookups per cycle, sustained | at least 2.5 on average over random bases | 2.714 over 128 draws, worst draw 1.149 | bench3, signoff3 |
 | lookups per cycle, peak | at least 4.0 | 4.0 | signoff3 |
 | hit latency | at most 6 cycles | 5 | signoff3 |
@@ -47,9 +51,9 @@ README, unless the row names another run.
 | SLVT share | at most 35% | 3.8% of 74,902 cells | close1 |
 | scan | twelve chains within 2%, lockups | 12 chains of 891 flops, 6 lockups, shift simulation and scan capture through banks 0, 3, 4 and 7 pass | close1 |
 | routing | M2 to M7, clean | no overflow, 0 router violations after the route and after the ECO | close1 |
-| static IR drop | 3% at 1.25 times the larger workload (2.4% at the workload) | IR_ROW | signoff3 |
-| power | | POWER_ROW | signoff3 |
-| sign-off | SIGNOFF PASS | VERDICT_ROW | signoff3 |
+| static IR drop | 3% at 1.25 times the larger workload (2.4% at the workload) | 2.72% (19 mV) at the lookup workload; 2.72% with all macros under BIST (own check, 77.0 mW); both at the hint macro | signoff3 |
+| power | | 84.9 mW on the workload run | signoff3 |
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL: ir, rtl; 25 checks pass | signoff3 |
 
 The table of runs is `runs/runs.rst`; this round's runs are recorded in `runs/closure.rst`, the bench's in
 `runs/bench.rst` and the production tests' in `runs/test1.rst`. The sustained figure is the mean over 128 random
@@ -94,4 +98,19 @@ routing, 87 for detailed routing (29.8 GB), 57 for the ECO and 15 for the final 
 
 ## Open items
 
-OPEN_ITEMS
+Every miss stands in `signoff/pending` with its figure and cause. Beside them:
+
+- `make signoff` was not run end to end from a clean checkout. The closure layout (`close1`) was built stage by stage
+  with the committed scripts, and its first final stage was run again after the netlist fix (`runs/closure.rst`).
+- The sustained figure is an average. A third of the random draws fall below 2.5 (worst 1.149), because the level-2
+  bank hash is linear in the region index and each bank replaces by one toggle. A row-local replacement and a
+  non-linear row group gave a mean of 3.196 and a worst draw of 2.217 on a copy of the RTL (`runs/bench.rst`); it is
+  not in the design.
+- Three mutants survive: two in the bank's fill arbitration that no input sequence reaches, and one in the walk slots
+  that only adds replays, which the specification allows (`runs/bench.rst`, mut1 and mut2).
+- No ATPG tool is installed, so stuck-at coverage is not measured. The chain shift and the scan capture through four
+  banks pass on the routed netlist.
+- Every path through a macro rests on the macros' typical-only timing views, so those figures are estimates.
+- The design review of the changes after freeze projects that the maintenance inputs into the walkers' key copies
+  lose about 13 ps from tree to route. They met timing on the routed layout, but nothing in the floorplan holds those
+  copies near the maintenance pins.
