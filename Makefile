@@ -16,14 +16,14 @@ early: build/pwc/placed.odb
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early build/pwc/placed.odb --out build/signoff/early
 
 # FULL SIGN-OFF
-# The flow to GDS and the hand-off views, the sign-off command, then our own
-# checks on the same layout. Every check runs, and the target fails if any
-# did.
+# The flow to GDS and the hand-off views, the sign-off command with its
+# figures recorded in runs/signoff.csv, then our own checks on the same
+# layout. Every check runs, and the target fails if any did.
 OWN_CHECKS := final_floorplan final_scan final_clocks xcheck ir_bist check_views bist_defects scan_capture
 
 signoff: finish handoff
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out build/signoff/pwc || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --record --out build/signoff/pwc || status=1; \
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check THREADS=$(THREADS) || { echo "OWN CHECK FAILED $$check"; status=1; }; \
 	done; \

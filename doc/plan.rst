@@ -434,8 +434,10 @@ estimate of about 9,000 um2 of standard cells after scan and repair plus 12,800 
   the west edge.
 - Over the macro row only M5 to M7 carry signals. The upper array is placed at reduced density because its four search
   ports are the worst congestion.
-- Power: M1 and M2 rails along the rows, M5 and M6 straps, sparse M7 straps to carry M8 (horizontal) and M9 (vertical)
-  down, and a macro grid joining each macro's M4 pins from M5. No signal is routed above M7.
+- Power: M1 and M2 rails along the rows, M5 and M6 straps, M7 straps at the 10.8 um pitch of M8 (horizontal) and M9
+  (vertical) to carry them down, and a macro grid joining each macro's M4 pins from M5. No signal is routed above M7.
+  Each rail has an M7 strap over the 8.4 um wide hint macro. With M7 at twice that pitch the hint macro's VDD came
+  along M6 from the next strap, and it read 2.72% of drop against 1.83% with the denser M7 (run ``grid1``).
 - Bumps: each rail has bumps on a 50 um pitch over the block, VSS offset by 25 um from VDD. Each bump is given to the
   drop analysis as several points on the M9 straps under its pad.
 

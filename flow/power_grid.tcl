@@ -10,10 +10,12 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
-# Rails on M1 and M2 and the kit's M5 and M6 straps feed the cells. Sparse
-# wide M7 straps carry the M8 and M9 mesh down to them, and M9 forms the
-# block's supply pins, under the bumps. VDD and VSS straps alternate at half
-# the pitch on every layer from M7 up.
+# Rails on M1 and M2 and the kit's M5 and M6 straps feed the cells. Wide M7
+# straps carry the M8 and M9 mesh down to them, and M9 forms the block's
+# supply pins, under the bumps. VDD and VSS straps alternate at half the pitch
+# on every layer from M7 up. M7 has the M8 pitch, so that both rails cross
+# the narrow hint macro. At twice that pitch its VDD came along M6 from the
+# next M7 strap, and its drop was the block's worst.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width $rail_width -pitch $rail_pitch -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -pitch $rail_pitch -offset 0 -followpins

@@ -46,7 +46,7 @@ set m6_width 0.288
 set m6_spacing 0.096
 set m6_pitch 5.4
 set m7_width 0.544
-set m7_pitch 21.6
+set m7_pitch 10.8
 set top_width 1.6
 set top_pitch 10.8
 

@@ -15,7 +15,9 @@ hierarchy -check -top $design_top
 # GENERIC SYNTHESIS
 # Hierarchy stays until the cells are mapped, so the count by module can be
 # reported and every cell keeps its instance path (u_upper, u_bank) after flatten.
-synth -top $design_top -noabc
+# State machines keep their RTL encoding. Recoded to one-hot, the AHB slave's
+# state, which has no reset value, could not be matched with the RTL's.
+synth -top $design_top -noabc -nofsm
 opt_clean -purge
 
 # FLOP NAMES

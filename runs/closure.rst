@@ -164,3 +164,41 @@ check_views       pass     abstract, three models and three SDC files against th
 bist_defects      pass     nine macros, one defect each, only the macro's own fail bit set
 scan_capture      pass     banks 0, 3, 4 and 7, write, read and response captured through the chains
 ================  =======  =================================================================================
+
+grid1
+-----
+
+A trial of the supply grid on the routed database of ``close1``, outside the flow. We removed its grid, built it again
+with ``pdngen`` from the flow's settings, gave every instance the power that ``signoff3`` found for it, and solved each
+rail with ``analyze_power_grid`` from the same bump points. The routed wires were left in place, so the trial says
+nothing about DRC. Rebuilding with unchanged settings gave back ``signoff3``'s 2.72% exactly.
+
+Over the 8.4 um wide hint macro the grid had an M7 strap of VSS but none of VDD. Its VDD came along the M6 straps from
+the next VDD strap of M7, about 10 um away, so the macro read 19.0 mV against 13.3 mV in the cells beside it and 7 to
+9 mV in the bank macros.
+
+=========================================  ===========  ===========  =====================
+grid                                       VDD drop     VSS drop     first VDD bump column
+=========================================  ===========  ===========  =====================
+as built (M7 every 21.6 um a rail)         2.72%        1.55%        49.7 um in
+M7 every 10.8 um a rail                    1.83%        1.42%        49.7 um in
+M7 every 10.8 um, lattice centred on VDD   1.11%        1.56%        12.2 um in
+=========================================  ===========  ===========  =====================
+
+The flow now has M7 at the 10.8 um pitch of M8 and M9. The centred lattice stays as the integration notes give it, so
+the limit is met without a condition on where the block sits under the bumps. These figures are from the trial, not
+from a sign-off run.
+
+rtl1
+----
+
+``points.txt`` of ``signoff3``'s ``rtl`` check listed ``u_ahb.state[0]`` and ``[1]`` among the registers that differ,
+and ``u_ahb.state[2]_reg`` and ``[3]_reg`` as found only in the final netlist. Yosys had extracted the AHB slave's
+state register as a state machine and recoded it one-hot (``FSM_RECODE`` in the synthesis log), and every register
+that reads the state then differed. The TAP and MBIST state machines were recoded too, and they matched. The AHB state
+has no reset value, only a reset branch taken when no transfer is presented, so the check had no common start state
+from which to match the two encodings.
+
+Synthesis now runs with ``-nofsm``, and every state register keeps its RTL encoding and name. ``signoff run`` with
+``--only rtl``, on a copy of the configuration pointing at the grid database of the new synthesis, passed 6 of 6 items
+in 65 s. The cell count after synthesis went from 72,034 to 72,026, and the core stayed at 420.12 x 105.03 um.

@@ -28,7 +28,9 @@ outline1   clock tree   0 (7)      0         not read     n/a       n/a    22,59
 cts3       clock tree   0 (7)      0         not read     n/a       n/a    22,789 (1)  stopped for the replay change
 close1     ECO, final   +4.4       0         +9.8         0         0      23,483 (1)  closure layout
 signoff3   sign-off     +4.4       0         +9.8         n/a       0 (5)  10,560 (6)  SIGNOFF FAIL: ir, rtl
-eco2       ECO          +10.0 (7)  0         +10.3 (7)    n/a       n/a    not read    route needs ~25 GB
+eco2       ECO          +10.0 (8)  0         +10.3 (8)    n/a       n/a    not read    route needs ~25 GB
+grid1      trial        n/a        n/a       n/a          n/a       n/a    n/a         M7 at 10.8 um: VDD 1.83%
+rtl1       synthesis    not run    not run   not run      n/a       n/a    not read    no FSM recoding: rtl pass
 =========  ===========  =========  ========  ===========  ========  =====  ==========  ==========================
 
 (1) Cells, taps and macros together, from the placement report.
@@ -46,7 +48,7 @@ nothing either.
 
 (7) At placement, with ideal clocks; both runs were stopped in the tree's hold repair.
 
-(7) On the repaired database of ``route3`` before its detailed route, one corner a session on the extraction of the
+(8) On the repaired database of ``route3`` before its detailed route, one corner a session on the extraction of the
 routed database. The changed nets have no wires yet, so the figures are estimates.
 
 Bench runs (``signoff run signoff/pwc.toml --only lock,design,bench,mutants``):
@@ -73,4 +75,4 @@ and ``signoff1``.
 ``place5``, ``cts2``, ``route2``, ``route3`` and ``eco1`` are recorded in ``backend.rst``, ``signoff1``, ``signoff2`` and ``next1``
 in ``signoff.rst``, ``test1`` in ``test1.rst`` and ``eco2`` in ``eco2.rst``. ``place5`` to ``signoff2`` were built from
 the RTL before the last two RTL changes, as was the database that ``eco2`` repaired, and ``next1`` from the frozen
-RTL. The closure runs from ``outline1`` on are recorded in ``closure.rst``.
+RTL. The closure runs from ``outline1`` on, with the trials ``grid1`` and ``rtl1``, are recorded in ``closure.rst``.
