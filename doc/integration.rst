@@ -7,33 +7,35 @@ clocks and resets, the port budgets, the power connection, test access and the h
 protocol are in the interface note (Methone-PWC interface), the budgets and floorplan in the specification
 (Methone-PWC specification).
 
-Figures come from the routed layout of run ``route3``, its sign-off runs ``signoff1`` and ``signoff2``, and the views
-that ``make handoff`` built from that layout. That layout is not signed off and predates the last two RTL changes (see
-Known limits), so the views will be built again from the final layout.
+Figures come from the routed layout of run ``close1``, built from the frozen RTL with both changes after freeze, its
+sign-off run ``signoff3``, and the views that ``make handoff`` built from that layout. Those views are the ones under
+``views/``, as ``signoff3``'s ``rebuilt`` check confirmed. The block is not signed off (see Known limits), and the
+release layout takes a denser supply grid and a new synthesis, so the views and these figures will be built again from
+it.
 
 Outline and pins
 ----------------
 
-The block is a 4:1 strip for the row between the table walkers (south) and the L2 TLB (north). The die is
-430.92 x 110.97 um (47,820 um2) around a core of 426.60 x 106.65 um. It is placed unrotated and unmirrored only, since
-a flip would carry the south pins north or the west pins east. The abstract therefore declares no symmetry.
+The block is a 4:1 strip for the row between the table walkers (south) and the L2 TLB (north). In ``close1`` the die
+is 424.44 x 109.35 um (46,413 um2) around a core of 420.12 x 105.03 um. It is placed unrotated and unmirrored only,
+since a flip would carry the south pins north or the west pins east. The abstract therefore declares no symmetry.
 
 Every signal pin is a 24 nm wide, 84 nm deep shape on the die edge. The west edge uses M4 and the south and north
-edges M5.
+edges M5. The spans are those of the pin centres in the abstract of ``close1``.
 
 ==============================  ======  =====  ============================  =====
-pins                            edge    layer  span in route3 (um)           count
+pins                            edge    layer  span in close1 (um)           count
 ==============================  ======  =====  ============================  =====
-``wlk0_*``                      south   M5     x 93.4 to 107.7               150
-``wlk1_*``                      south   M5     x 181.1 to 195.4              150
-``fill_*``                      south   M5     x 195.5 to 208.5              137
-``wlk2_*``                      south   M5     x 235.5 to 298.8              150
-``wlk3_*``                      south   M5     x 323.2 to 337.5              150
-``mnt_*``                       north   M5     x 200.6 to 206.6              64
-``ahb_h*``                      west    M4     y 47.8 to 59.9                86
-``tck tms tdi tdo trst_n``      west    M4     y 29.5 to 38.8                5
-``scan_*``, ``test_mode``       west    M4     y 35.7 to 54.8                26
-clocks and resets               west    M4     y 29.7 to 54.9                4
+``wlk0_*``                      south   M5     x 91.8 to 106.1               150
+``wlk1_*``                      south   M5     x 177.9 to 192.2              150
+``fill_*``                      south   M5     x 192.3 to 205.4              137
+``wlk2_*``                      south   M5     x 232.2 to 309.4              150
+``wlk3_*``                      south   M5     x 318.3 to 332.7              150
+``mnt_*``                       north   M5     x 197.3 to 227.1              64
+``ahb_h*``                      west    M4     y 46.1 to 58.4                86
+``tck tms tdi tdo trst_n``      west    M4     y 26.6 to 37.7                5
+``scan_*``, ``test_mode``       west    M4     y 7.5 to 53.3                 26
+clocks and resets               west    M4     y 35.7 to 53.1                4
 ==============================  ======  =====  ============================  =====
 
 The specification fixes the edges and leaves the exact positions to the pin placer: walker w stays in the w-th
@@ -51,19 +53,22 @@ Clocks
 port          frequency  period     uncertainty    domain                   mean register arrival
                                     setup, hold                             SS / TT / FF
 ============  =========  =========  =============  =======================  ========================
-``core_clk``  850 MHz    1,176 ps   35.3 ps, 8 ps  all but the AHB slave    348.0 / 270.9 / 228.4 ps
+``core_clk``  850 MHz    1,176 ps   35.3 ps, 8 ps  all but the AHB slave    349.9 / 271.8 / 228.9 ps
                                                    and the TAP, the nine
                                                    macros included
-``ahb_clk``   500 MHz    2,000 ps   60 ps, 8 ps    AHB-Lite slave           383.5 / 281.4 / 221.6 ps
-``tck``       50 MHz     20,000 ps  600 ps, 8 ps   TAP                      359.9 / 266.5 / 212.0 ps
+``ahb_clk``   500 MHz    2,000 ps   60 ps, 8 ps    AHB-Lite slave           384.9 / 282.2 / 222.0 ps
+``tck``       50 MHz     20,000 ps  600 ps, 8 ps   TAP                      366.0 / 270.2 / 214.2 ps
 ============  =========  =========  =============  =======================  ========================
 
 - The three clocks are mutually asynchronous. Every crossing is synchronized inside the block, so the top needs no
   relation between them and no clock groups.
 - The mean register arrival is the block's insertion delay from its clock pin, taken from the header of each timing
-  model (views of ``route3``, no driver on the clock pin). The port budgets count from it. For a rising ``core_clk``
-  the model's clock tree arcs span 259 to 375 ps at SS. The macros are clocked 72 to 94 ps ahead of the registers'
-  mean at SS (own check ``final_clocks`` on ``route3``), which covers their hold.
+  model (views of ``close1``, no driver on the clock pin). The port budgets count from it. For a rising ``core_clk``
+  the model's clock tree arcs span 261.7 to 381.4 ps at SS.
+- The tree stage gives each macro its own clock lead, aimed from the macro's paths, and the early clock gives the
+  macro's inputs their hold. In ``close1`` the macros are clocked 38.9 to 91.7 ps ahead of the registers' mean at SS,
+  each within 12.8 ps of the lead aimed for it (48.7 to 88.6 ps, own check ``final_clocks``), and ``signoff3`` met
+  hold on every path.
 - In scan shift the tester drives all three clock pins from one 100 MHz clock in phase. The block delays the roots of
   ``ahb_clk`` and ``tck`` so that their registers meet the mean arrival of ``core_clk``, and the chains' steps between
   domains pass through lockup latches.
@@ -121,49 +126,50 @@ Every input is assumed driven by a ``BUFx2_ASAP7_75t_R`` and every output loaded
 limits and the SDC.
 
 The timing model's arcs compare with the specification's inside budgets as follows (``make check_views`` on the views
-of ``route3``). An input uses its setup time plus the mean arrival, an output its clock-to-output at 5 fF less the mean
+of ``close1``). An input uses its setup time plus the mean arrival, an output its clock-to-output at 5 fF less the mean
 arrival. Hold room is what remains when the input changes at the reference, after the 8 ps hold uncertainty.
 
 ===============================  ======  ======  ========  ==============  =========  =================
 ports at SS                      used    budget  margin    worst bit       hold room  worst hold bit
 ===============================  ======  ======  ========  ==============  =========  =================
-walker and fill inputs           468.9   611     142.1     wlk0_req_valid  86.0       wlk3_req_level[0]
-walker, fill and replay outputs  589.0   611     22.0      wlk3_replay[9]
-maintenance inputs               361.6   491     129.4     mnt_va[39]      54.9       mnt_va[44]
-maintenance outputs              205.7   611     405.3     mnt_done
-AHB-Lite inputs                  340.7   940     599.3     ahb_hready      103.1      ahb_hwrite
-AHB-Lite outputs                 135.0   940     805.0     ahb_hrdata[29]
-scan inputs (functional mode)    212.4   611     398.6     scan_in[2]      33.2       scan_in[6]
-scan outputs (functional mode)   204.3   611     406.7     scan_out[6]
-TAP inputs                       215.3   15,400  15,184.7  tms             44.1       tdi
-TAP output                       223.0   5,400   5,177.0   tdo
+walker and fill inputs           403.6   611     207.4     wlk0_req_valid  107.1      wlk3_req_va[23]
+walker, fill and replay outputs  548.4   611     62.6      wlk1_replay[9]
+maintenance inputs               375.8   491     115.2     mnt_va[38]      76.6       mnt_va[45]
+maintenance outputs              215.3   611     395.7     mnt_done
+AHB-Lite inputs                  344.6   940     595.4     ahb_hsize[2]    115.5      ahb_hsize[1]
+AHB-Lite outputs                 151.2   940     788.8     ahb_hrdata[22]
+scan inputs (functional mode)    242.5   611     368.5     scan_in[6]      53.7       scan_in[2]
+scan outputs (functional mode)   216.8   611     394.2     scan_out[10]
+TAP inputs                       227.2   15,400  15,172.8  tms             78.6       tdi
+TAP output                       238.6   5,400   5,161.4   tdo
 ===============================  ======  ======  ========  ==============  =========  =================
 
-All figures are in ps. At TT and FF every group has more room: the smallest setup margin is 179.7 ps at TT (replay
-outputs) and 260.7 ps at FF (maintenance inputs), the smallest hold room 25.8 ps at TT and 19.6 ps at FF
-(``scan_in``).
+All figures are in ps. At TT and FF every group has more room: the smallest setup margin is 223.9 ps at TT and
+271.5 ps at FF (maintenance inputs, ``mnt_valid``), the smallest hold room 43.3 ps at TT (``scan_in[2]``) and
+32.8 ps at FF (``tdi``).
 
 The model carries no on-chip variation, since OpenSTA sets the derates aside while it writes a model. Sign-off applies
-5% early and late, and there ``signoff1`` found two replay outputs 1.5 ps over their budget at SS, and hold 8.1 ps
-short at ``scan_in[6]`` at SS and 7.1 ps short on one port path at FF. Both stand in ``signoff/pending``. The
-integrator applies the same 5% to the ``pwc`` instance as to any cell.
+5% early and late, and there ``signoff3`` met every port path: the replay output ``wlk1_replay[9]`` kept 40.9 ps of
+setup slack at SS, and hold from ``scan_in[2]``, the block's worst, 11.4 ps at SS and 9.8 ps at FF. The integrator
+applies the same 5% to the ``pwc`` instance as to any cell.
 
 Power
 -----
 
 - ``VDD`` and ``VSS`` are the M8 and M9 straps of the block's grid, 1.6 um wide at a pitch of 10.8 um per rail, the two
-  rails 5.4 um apart. M9 runs north to south from y 2.15 to 108.82 um, VSS from x 4.06 um and VDD from x 9.46 um. M8
-  runs west to east. The abstract gives them as the supply pins.
-- Each rail is fed from bumps on a 50 um pitch over the block, VSS offset by 25 um in x and y from VDD. On the block's
-  own origin the VDD bumps stand at x = 2.96 + 50i um, y = 42.985 and 92.985 um, and the VSS bumps at
-  x = 27.96 + 50i um, y = 17.985 and 67.985 um (i = 0 to 8), 18 a rail with 16 um pads. Sign-off feeds each bump as
-  points every 2 um on the M9 straps of its own rail under the pad (``signoff/pwc.bumps.toml``, written by
-  ``make bumps``).
+  rails 5.4 um apart. In ``close1`` M9 runs north to south from y 2.15 to 107.20 um, VSS from x 4.06 um and VDD from
+  x 9.46 um, and M8 runs west to east, VSS from y 4.06 um and VDD from y 9.46 um. The abstract gives them as the
+  supply pins.
+- Each rail is fed from bumps on a 50 um pitch over the block, VSS offset by 25 um in x and y from VDD, the lattice
+  centred on the die. On the block's own origin the VDD bumps of ``close1`` stand at x = 49.72 + 50i um, y = 42.175
+  and 92.175 um, and the VSS bumps at x = 24.72 + 50i um, y = 17.175 and 67.175 um (i = 0 to 7), 16 a rail with
+  16 um pads. Sign-off feeds each bump as points every 2 um on the M9 straps of its own rail under the pad, 192 points
+  a rail (``signoff/pwc.bumps.toml``, written by ``make bumps``).
 - The requirement allows 3% static drop per rail at 1.25 times the larger of the lookup workload and all macros under
-  BIST. Inside the block, from the bumps down, we measured 2.15% (15.0 mV) at the lookup workload (``signoff1``,
-  81.0 mW, 56.6 mW of it in the macros) and 2.14% with all nine macros under BIST (own check ``ir_bist``, 75.6 mW).
-  At 1.25 times that is 2.69% of the 3%, so the package, the bumps and anything above them may take 0.31% (about
-  2.3 mV at 0.7 V).
+  BIST, so 2.4% inside the block at the measured power. The grid of ``close1``, with M7 straps every 21.6 um a rail,
+  exceeded that on VDD at the hint macro in ``signoff3``. The grid now has M7 straps at the 10.8 um pitch of M8 and
+  M9, a change made after ``close1`` (Closure runs, section grid1). The drop figures, and with them the share left to
+  the package, the bumps and anything above them, will come from the release run.
 
 Test
 ----
@@ -172,23 +178,23 @@ Scan
 
 - ``test_mode`` and ``scan_en`` are 0 in functional use and in MBIST. The SDC of those modes holds them there by case
   analysis, so the timing model gives them no arcs.
-- Twelve chains run from ``scan_in[k]`` to ``scan_out[k]``. In ``route3`` they hold 820 or 821 flops each, 9,846 in all,
+- Twelve chains run from ``scan_in[k]`` to ``scan_out[k]``. In ``close1`` they hold 891 flops each, 10,692 in all,
   stitched in placement order. ASAP7's scan flop has only an inverted output, so a chain of odd length inverts. The
   placement report ``scan_chains.txt`` lists each chain's length, lockups and inversion.
 - Shift runs at up to 100 MHz with ``scan_en`` and ``test_mode`` high and all three clocks from one tester clock. A
-  ``DLLx1`` lockup latch stands wherever a chain passes between ``core_clk`` and ``ahb_clk`` (8 in ``route3``).
+  ``DLLx1`` lockup latch stands wherever a chain passes between ``core_clk`` and ``ahb_clk`` (6 in ``close1``).
 - Every clock gate's test enable is ``scan_en | test_mode``, and every macro's chip enable is held low while
   ``scan_en`` is high.
 - The TAP controller and instruction register are not scanned, so a test setup made through the TAP survives shift.
 - In shift mode OpenSTA passes no clock through a clock gate whose test enable is held at 1. Read with OpenSTA, the
-  shift SDC leaves the gated registers untimed (840 endpoints on ``route3``). Our flow frees the ports and holds the
+  shift SDC leaves the gated registers untimed (840 registers in ``close1``). Our flow frees the ports and holds the
   scan flops' enables instead (``flow/shift_case.tcl``).
 
 MBIST
 
 MBIST runs March C- on all nine macros at once from the IEEE 1149.1 TAP and reports one pass/fail bit per macro. The
 BIST note (Methone-PWC BIST through the TAP) gives the instructions, the sequence and the expected status. A run takes
-5,123 core cycles (bench run ``signoff1``, against the limit of 10,000), about 300 ``tck`` cycles of polling at 50 MHz,
+5,123 core cycles (bench of ``signoff3``, against the limit of 10,000), about 300 ``tck`` cycles of polling at 50 MHz,
 and needs ``core_clk`` running. Every functional ready is low during a run, and the banks and hint store are cleared
 after it.
 
@@ -217,7 +223,8 @@ file                 contents                                                   
 - The SDC files read without this project's files. Each keeps its source's comments, so every exception carries its
   reason, and each port budget names as ``-reference_pin`` the register whose arrival is nearest the clock's mean at
   SS, TT and FF. Times are in ps and loads in fF (``set_units``). Read on the ``route3`` database and SPEF at SS,
-  they give the slack of the project's own constraints within 0.6 ps in every mode.
+  they gave the slack of the project's own constraints within 0.6 ps in every mode. We have not repeated that
+  comparison on ``close1``.
 - Each timing model is written with one corner's Liberty loaded and no driving cell or load on the ports. It gives
   setup and hold at every timed input, the late clock-to-output of every output over its load, and the clock tree
   latency. Its header names its corner and the mean register arrival of each clock. The supplies are ``pg_pin``
@@ -226,7 +233,7 @@ file                 contents                                                   
   the committed ones with those of the last ``make handoff``.
 - ``make check_views`` holds the abstract, the models and the SDC files against the RTL's ports (names, directions,
   widths), the pin edges and layers above, the supply pins and obstructions, and the models' arcs against the inside
-  budgets. It passes on the views of ``route3`` and was seen failing on a LEF with one ``wlk2`` pin moved into walker
+  budgets. It passes on the views of ``close1`` and was seen failing on a LEF with one ``wlk2`` pin moved into walker
   0's quarter, a LEF with a pin on M6, a model without ``mnt_done``, a model with a narrowed ``wlk1_req_va`` and an SDC
   with one exception's reason removed.
 
@@ -237,29 +244,25 @@ Known limits
 ------------
 
 - The SRAM macros have only a typical Liberty view, which every corner uses with a 10% derate. Figures that rest on it
-  are estimates: setup into the macros (the worst path of the block), their read paths and their 50 ps of hold. No
-  port arc passes through a macro.
-- No ATPG was run, so there are no patterns and no fault coverage. Only the shift of all twelve chains is shown, in
-  simulation on the routed netlist.
+  are estimates: setup into the macros (in ``close1`` the worst paths after one clock gate's enable, 8.5 ps at SS from
+  bank 7's macro back into it), their read paths and their 50 ps of hold. No port arc passes through a macro.
+- No ATPG was run, so there are no patterns and no fault coverage. Shown in simulation on the routed netlist of
+  ``close1`` are the shift through all twelve chains (own check ``final_scan``) and, in banks 0, 3, 4 and 7, a write,
+  a read and a response captured through the chains (own check ``scan_capture``).
 - The timing models hold the functional mode only, carry no on-chip variation and give the late clock-to-output only,
   so a top-level hold check at our outputs reads the late figure. Their inputs see an ideal slew. Inputs that the
   design leaves unread (``fill_data[0]``, ``fill_data[127:104]``, ``ahb_htrans[0]``) and the held test controls have
   no arcs. Hold at the outputs and the block's OCV are judged flat, on the netlist with its SPEF and SDC.
-- The abstract carries no antenna figures, since the kit's LEFs carry none. It was read back by OpenROAD but has not
-  been routed to in a top level.
-- The block is not signed off. Every open item stands in ``signoff/pending``:
+- The abstract carries no antenna figures, since the kit's LEFs carry none. The abstract of ``close1`` reads back into
+  OpenROAD without a warning, but it has not been routed to in a top level.
+- The block is not signed off. ``signoff3`` on ``close1`` failed on the VDD drop (``ir``) and on the match of 80 AHB
+  slave registers against the RTL (``rtl``), and met slack and the electrical limits on every path and pin. The flow
+  now has the denser grid and a synthesis that keeps each state register's RTL encoding, each tried outside the flow
+  (Closure runs, sections grid1 and rtl1), and both wait for the release run. The one row in ``signoff/pending``:
 
   =====================  ==================================================================================
   row                    open item
   =====================  ==================================================================================
-  ``pwc:slack``          setup -30.0 ps at SS into the bank macros' write data (208 endpoints), -1.5 ps on two
-                         replay outputs; hold -8.1 ps at ``scan_in[6]`` and 17 shift hold endpoints at SS
-                         (``signoff1`` on ``route3``); the ECO that repaired them lost its routing
-  ``pwc:electrical``     34 pins over the 320 ps slew limit at SS, 66 at FF (``signoff1``)
-  ``cells_vs_estimate``  71,599 cells after synthesis against the requirements' estimate of about 50,000
-                         (``next1``)
-  ``layout_rtl``         ``route3`` and its views are of the RTL before the last two RTL changes; the frozen RTL
-                         is placed with its clock tree (``next1``) but not routed
-  ``xcheck``             on the ``route3`` netlist ``ahb_hreadyout`` and ``ahb_hresp`` stay unknown after reset;
-                         the frozen RTL's synthesized netlist passes
+  ``cells_vs_estimate``  72,026 cells after synthesis against the requirements' estimate of about 50,000, at the
+                         smallest accepted ``UPPER_ENTRIES`` (``rtl1``)
   =====================  ==================================================================================
