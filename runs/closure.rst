@@ -141,7 +141,7 @@ signoff3
 - ``slack`` and ``electrical`` passed every path and pin. They failed only on their pending rows, which named the
   misses of ``signoff1`` (``nothing fails under the pending row pwc:slack: remove the row``). Both rows are removed.
 - ``ir`` read ``drop/VDD: 2.7213 % (at most 2.4), 19 mV at u_hint.u_sram.u_macro (6.34, 86.352)``. The bump lattice is
-  centred on the die, and on this die its first VDD column stands 47 um in from the west edge, where the hint macro
+  centred on the die, and on this die its first VDD column stands 49.7 um in from the west edge, where the hint macro
   sits. On ``route3``'s wider die it stood 3 um in, and the drop was 2.15%. Our BIST-case check read the same 2.72%. A
   lattice with its first VDD column 12.5 um in from the west edge read 2.40% in that check, still just over, so that
   change was not kept. The next step is a denser M9 and M8 feed at the west end.
