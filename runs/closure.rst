@@ -185,9 +185,22 @@ M7 every 10.8 um a rail                    1.83%        1.42%        49.7 um in
 M7 every 10.8 um, lattice centred on VDD   1.11%        1.56%        12.2 um in
 =========================================  ===========  ===========  =====================
 
-The flow now has M7 at the 10.8 um pitch of M8 and M9. The centred lattice stays as the integration notes give it, so
-the limit is met without a condition on where the block sits under the bumps. These figures are from the trial, not
-from a sign-off run.
+The flow now has M7 at the 10.8 um pitch of M8 and M9, and the centred lattice stays as the integration notes give
+it. We also moved the lattice over the regridded database in steps of 12.5 um in x (a quarter of the pitch) at two
+offsets in y, eight positions in all. The worst drop was 1.99% on VDD and 1.93% on VSS, so the 2.4% holds wherever the
+block sits under the bumps, as far as those eight positions show:
+
+===========================  ======  ======  ======  ======
+lattice shift in x (um)      0       12.5    25      37.5
+===========================  ======  ======  ======  ======
+VDD, y shift -12.5 um        1.10%   1.21%   1.53%   1.83%
+VSS, y shift -12.5 um        1.66%   1.93%   1.33%   1.42%
+VDD, y shift +12.5 um        1.32%   1.48%   1.74%   1.99%
+VSS, y shift +12.5 um        1.44%   1.76%   1.38%   1.30%
+===========================  ======  ======  ======  ======
+
+Shifts are of the VDD lattice from the die's centre, and the sign-off lattice is the shift of (37.5, -12.5), the same
+as (-12.5, -12.5). These figures are from the trial, not from a sign-off run.
 
 rtl1
 ----
