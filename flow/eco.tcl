@@ -140,8 +140,9 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
+# Reaches past the rowless gaps between bank pairs, as in global routing
 set_placement_padding -instances [get_cells *u_upper*] -left $upper_padding -right $upper_padding
-detailed_placement
+detailed_placement -max_displacement {60 60}
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }

@@ -72,9 +72,12 @@ repair_timing -hold -hold_margin $route_hold_margin
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -setup_margin $route_setup_margin
 
+# A wire split can land in the 6 um gap between two bank pairs, which has no
+# rows. The nearest row is then up to 49 um away, past the legalizer's
+# default reach of 27 um.
 global_route -start_incremental
 set_placement_padding -instances [get_cells *u_upper*] -left $upper_padding -right $upper_padding
-detailed_placement
+detailed_placement -max_displacement {60 60}
 check_placement -verbose
 checked_global_route $build/reports/congestion_incremental.txt $build/reports/congestion_incremental.rpt \
   -end_incremental
