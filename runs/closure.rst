@@ -215,3 +215,26 @@ from which to match the two encodings.
 Synthesis now runs with ``-nofsm``, and every state register keeps its RTL encoding and name. ``signoff run`` with
 ``--only rtl``, on a copy of the configuration pointing at the grid database of the new synthesis, passed 6 of 6 items
 in 65 s. The cell count after synthesis went from 72,034 to 72,026, and the core stayed at 420.12 x 105.03 um.
+
+grid2
+-----
+
+A trial like ``grid1``, on the routed database of ``release1`` with the instance power of its sign-off run. ``ir``
+there read ``drop/VSS: 3.3901 % (at most 2.4), 23.7 mV at macro_spine_root (212.706, 58.32)``. VDD passed.
+
+The row just below the macro row has its VSS rail at y = 58.32 um. The core grid's M5 straps stop at the macros'
+halo, at y = 58.335 um, which leaves no room for the via from M2, and ``pdngen`` removes those vias along the whole
+macro row (56 ``PDN-0195`` warnings, "Removing 7 via(s) between M2 and M5 at (x, 58.3120 um) for VSS"). That rail is
+then fed only along M1 and M2 from the channels between bank pairs, up to 36 um away. The cells in the gap between
+banks 3 and 4 read 23.7 mV, and the VSS rail of the next row down read at most 3.4 mV. In ``close1`` the same spot
+was VSS's worst too, at 10.7 mV, with less power in that gap.
+
+======================================  ===========  ===========
+grid on the ``release1`` database       VDD drop     VSS drop
+======================================  ===========  ===========
+as built (grid halo 2.0 um)             1.83%        3.39%
+grid halo 1.8 um, rows still at 2.0     1.83%        1.41%
+======================================  ===========  ===========
+
+The fix is a macro-grid halo 0.2 um inside the rows' halo in ``flow/power_grid.tcl``, so that the core straps reach
+the top rail. It changes the grid stage and so every stage after it, and it is not in ``release1``.

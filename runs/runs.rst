@@ -31,6 +31,7 @@ signoff3   sign-off     +4.4       0         +9.8         n/a       0 (5)  10,56
 eco2       ECO          +10.0 (8)  0         +10.3 (8)    n/a       n/a    not read    route needs ~25 GB
 grid1      trial        n/a        n/a       n/a          n/a       n/a    n/a         M7 at 10.8 um: VDD 1.83%
 rtl1       synthesis    not run    not run   not run      n/a       n/a    not read    no FSM recoding: rtl pass
+grid2      trial        n/a        n/a       n/a          n/a       n/a    n/a         VSS top rail: grid halo 1.8
 =========  ===========  =========  ========  ===========  ========  =====  ==========  ==========================
 
 (1) Cells, taps and macros together, from the placement report.
@@ -75,4 +76,4 @@ and ``signoff1``.
 ``place5``, ``cts2``, ``route2``, ``route3`` and ``eco1`` are recorded in ``backend.rst``, ``signoff1``, ``signoff2`` and ``next1``
 in ``signoff.rst``, ``test1`` in ``test1.rst`` and ``eco2`` in ``eco2.rst``. ``place5`` to ``signoff2`` were built from
 the RTL before the last two RTL changes, as was the database that ``eco2`` repaired, and ``next1`` from the frozen
-RTL. The closure runs from ``outline1`` on, with the trials ``grid1`` and ``rtl1``, are recorded in ``closure.rst``.
+RTL. The closure runs from ``outline1`` on, with the trials ``grid1``, ``rtl1`` and ``grid2``, are recorded in ``closure.rst``.
