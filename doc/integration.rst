@@ -7,35 +7,33 @@ clocks and resets, the port budgets, the power connection, test access and the h
 protocol are in the interface note (Methone-PWC interface), the budgets and floorplan in the specification
 (Methone-PWC specification).
 
-Figures come from the routed layout of run ``close1``, built from the frozen RTL with both changes after freeze, its
-sign-off run ``signoff3``, and the views that ``make handoff`` built from that layout. Those views are the ones under
-``views/``, as ``signoff3``'s ``rebuilt`` check confirmed. The block is not signed off (see Known limits), and the
-release layout takes a denser supply grid and a new synthesis, so the views and these figures will be built again from
-it.
+Figures come from the release layout of run ``release1``, its sign-off run ``signoff5``, and the views that
+``make handoff`` built from that layout. Those views are the ones under ``views/``, as ``signoff5``'s ``rebuilt``
+check confirmed. The block is not signed off (see Known limits).
 
 Outline and pins
 ----------------
 
-The block is a 4:1 strip for the row between the table walkers (south) and the L2 TLB (north). In ``close1`` the die
+The block is a 4:1 strip for the row between the table walkers (south) and the L2 TLB (north). In ``release1`` the die
 is 424.44 x 109.35 um (46,413 um2) around a core of 420.12 x 105.03 um. It is placed unrotated and unmirrored only,
 since a flip would carry the south pins north or the west pins east. The abstract therefore declares no symmetry.
 
 Every signal pin is a 24 nm wide, 84 nm deep shape on the die edge. The west edge uses M4 and the south and north
-edges M5. The spans are those of the pin centres in the abstract of ``close1``.
+edges M5. The spans are those of the pin centres in the abstract of ``release1``.
 
 ==============================  ======  =====  ============================  =====
-pins                            edge    layer  span in close1 (um)           count
+pins                            edge    layer  span in release1 (um)         count
 ==============================  ======  =====  ============================  =====
 ``wlk0_*``                      south   M5     x 91.8 to 106.1               150
 ``wlk1_*``                      south   M5     x 177.9 to 192.2              150
 ``fill_*``                      south   M5     x 192.3 to 205.4              137
-``wlk2_*``                      south   M5     x 232.2 to 309.4              150
+``wlk2_*``                      south   M5     x 232.2 to 309.6              150
 ``wlk3_*``                      south   M5     x 318.3 to 332.7              150
 ``mnt_*``                       north   M5     x 197.3 to 227.1              64
-``ahb_h*``                      west    M4     y 46.1 to 58.4                86
-``tck tms tdi tdo trst_n``      west    M4     y 26.6 to 37.7                5
-``scan_*``, ``test_mode``       west    M4     y 7.5 to 53.3                 26
-clocks and resets               west    M4     y 35.7 to 53.1                4
+``ahb_h*``                      west    M4     y 43.5 to 58.4                86
+``tck tms tdi tdo trst_n``      west    M4     y 30.4 to 37.4                5
+``scan_*``, ``test_mode``       west    M4     y 3.9 to 55.2                 26
+clocks and resets               west    M4     y 35.1 to 55.3                4
 ==============================  ======  =====  ============================  =====
 
 The specification fixes the edges and leaves the exact positions to the pin placer: walker w stays in the w-th
@@ -53,22 +51,22 @@ Clocks
 port          frequency  period     uncertainty    domain                   mean register arrival
                                     setup, hold                             SS / TT / FF
 ============  =========  =========  =============  =======================  ========================
-``core_clk``  850 MHz    1,176 ps   35.3 ps, 8 ps  all but the AHB slave    349.9 / 271.8 / 228.9 ps
+``core_clk``  850 MHz    1,176 ps   35.3 ps, 8 ps  all but the AHB slave    348.9 / 271.8 / 229.6 ps
                                                    and the TAP, the nine
                                                    macros included
-``ahb_clk``   500 MHz    2,000 ps   60 ps, 8 ps    AHB-Lite slave           384.9 / 282.2 / 222.0 ps
-``tck``       50 MHz     20,000 ps  600 ps, 8 ps   TAP                      366.0 / 270.2 / 214.2 ps
+``ahb_clk``   500 MHz    2,000 ps   60 ps, 8 ps    AHB-Lite slave           379.4 / 278.3 / 219.1 ps
+``tck``       50 MHz     20,000 ps  600 ps, 8 ps   TAP                      361.0 / 265.7 / 210.3 ps
 ============  =========  =========  =============  =======================  ========================
 
 - The three clocks are mutually asynchronous. Every crossing is synchronized inside the block, so the top needs no
   relation between them and no clock groups.
 - The mean register arrival is the block's insertion delay from its clock pin, taken from the header of each timing
-  model (views of ``close1``, no driver on the clock pin). The port budgets count from it. For a rising ``core_clk``
-  the model's clock tree arcs span 261.7 to 381.4 ps at SS.
+  model (views of ``release1``, no driver on the clock pin). The port budgets count from it. For a rising ``core_clk``
+  the model's clock tree arcs span 257.8 to 383.2 ps at SS.
 - The tree stage gives each macro its own clock lead, aimed from the macro's paths, and the early clock gives the
-  macro's inputs their hold. In ``close1`` the macros are clocked 38.9 to 91.7 ps ahead of the registers' mean at SS,
-  each within 12.8 ps of the lead aimed for it (48.7 to 88.6 ps, own check ``final_clocks``), and ``signoff3`` met
-  hold on every path.
+  macro's inputs their hold. In ``release1`` the macros are clocked 25.2 to 94.6 ps ahead of the registers' mean at SS
+  against aims of 44.6 to 91.1 ps (own check ``final_clocks``). Banks 6 and 7 came out about 33 ps below their aims,
+  outside the check's 15 ps, and ``signoff5`` still met setup and hold on every path.
 - In scan shift the tester drives all three clock pins from one 100 MHz clock in phase. The block delays the roots of
   ``ahb_clk`` and ``tck`` so that their registers meet the mean arrival of ``core_clk``, and the chains' steps between
   domains pass through lockup latches.
@@ -126,50 +124,52 @@ Every input is assumed driven by a ``BUFx2_ASAP7_75t_R`` and every output loaded
 limits and the SDC.
 
 The timing model's arcs compare with the specification's inside budgets as follows (``make check_views`` on the views
-of ``close1``). An input uses its setup time plus the mean arrival, an output its clock-to-output at 5 fF less the mean
+of ``release1``). An input uses its setup time plus the mean arrival, an output its clock-to-output at 5 fF less the mean
 arrival. Hold room is what remains when the input changes at the reference, after the 8 ps hold uncertainty.
 
-===============================  ======  ======  ========  ==============  =========  =================
-ports at SS                      used    budget  margin    worst bit       hold room  worst hold bit
-===============================  ======  ======  ========  ==============  =========  =================
-walker and fill inputs           403.6   611     207.4     wlk0_req_valid  107.1      wlk3_req_va[23]
-walker, fill and replay outputs  548.4   611     62.6      wlk1_replay[9]
-maintenance inputs               375.8   491     115.2     mnt_va[38]      76.6       mnt_va[45]
-maintenance outputs              215.3   611     395.7     mnt_done
-AHB-Lite inputs                  344.6   940     595.4     ahb_hsize[2]    115.5      ahb_hsize[1]
-AHB-Lite outputs                 151.2   940     788.8     ahb_hrdata[22]
-scan inputs (functional mode)    242.5   611     368.5     scan_in[6]      53.7       scan_in[2]
-scan outputs (functional mode)   216.8   611     394.2     scan_out[10]
-TAP inputs                       227.2   15,400  15,172.8  tms             78.6       tdi
-TAP output                       238.6   5,400   5,161.4   tdo
-===============================  ======  ======  ========  ==============  =========  =================
+===============================  ======  ======  ========  ===============  =========  =================
+ports at SS                      used    budget  margin    worst bit        hold room  worst hold bit
+===============================  ======  ======  ========  ===============  =========  =================
+walker and fill inputs           403.6   611     207.4     wlk0_req_valid   108.1      wlk3_req_va[23]
+walker, fill and replay outputs  548.1   611     62.9      wlk0_replay[15]
+maintenance inputs               373.5   491     117.5     mnt_asid[3]      76.5       mnt_va[41]
+maintenance outputs              235.5   611     375.5     mnt_done
+AHB-Lite inputs                  337.7   940     602.3     ahb_htrans[1]    125.5      ahb_hready
+AHB-Lite outputs                 137.2   940     802.8     ahb_hrdata[12]
+scan inputs (functional mode)    250.2   611     360.8     scan_in[9]       78.1       scan_in[7]
+scan outputs (functional mode)   222.5   611     388.5     scan_out[1]
+TAP inputs                       194.0   15,400  15,206.0  tms              57.8       tdi
+TAP output                       241.0   5,400   5,159.0   tdo
+===============================  ======  ======  ========  ===============  =========  =================
 
-All figures are in ps. At TT and FF every group has more room: the smallest setup margin is 223.9 ps at TT and
-271.5 ps at FF (maintenance inputs, ``mnt_valid``), the smallest hold room 43.3 ps at TT (``scan_in[2]``) and
-32.8 ps at FF (``tdi``).
+All figures are in ps. At TT and FF every group has more room: the smallest setup margin is 219.5 ps at TT (``mnt_asid[2]``) and
+275.8 ps at FF (``mnt_valid``), both maintenance inputs, and the smallest hold room 42.1 ps at TT and 31.3 ps at FF
+(``tdi``).
 
 The model carries no on-chip variation, since OpenSTA sets the derates aside while it writes a model. Sign-off applies
-5% early and late, and there ``signoff3`` met every port path: the replay output ``wlk1_replay[9]`` kept 40.9 ps of
-setup slack at SS, and hold from ``scan_in[2]``, the block's worst, 11.4 ps at SS and 9.8 ps at FF. The integrator
+5% early and late, and there ``signoff5`` met every path: the replay output ``wlk0_replay[15]`` kept 40.8 ps of
+setup slack at SS, and the block's worst hold was 9.6 ps at SS (shift) and 10.2 ps at FF. The integrator
 applies the same 5% to the ``pwc`` instance as to any cell.
 
 Power
 -----
 
 - ``VDD`` and ``VSS`` are the M8 and M9 straps of the block's grid, 1.6 um wide at a pitch of 10.8 um per rail, the two
-  rails 5.4 um apart. In ``close1`` M9 runs north to south from y 2.15 to 107.20 um, VSS from x 4.06 um and VDD from
+  rails 5.4 um apart. In ``release1`` M9 runs north to south from y 2.15 to 107.20 um, VSS from x 4.06 um and VDD from
   x 9.46 um, and M8 runs west to east, VSS from y 4.06 um and VDD from y 9.46 um. The abstract gives them as the
   supply pins.
 - Each rail is fed from bumps on a 50 um pitch over the block, VSS offset by 25 um in x and y from VDD, the lattice
-  centred on the die. On the block's own origin the VDD bumps of ``close1`` stand at x = 49.72 + 50i um, y = 42.175
+  centred on the die. On the block's own origin the VDD bumps of ``release1`` stand at x = 49.72 + 50i um, y = 42.175
   and 92.175 um, and the VSS bumps at x = 24.72 + 50i um, y = 17.175 and 67.175 um (i = 0 to 7), 16 a rail with
   16 um pads. Sign-off feeds each bump as points every 2 um on the M9 straps of its own rail under the pad, 192 points
   a rail (``signoff/pwc.bumps.toml``, written by ``make bumps``).
 - The requirement allows 3% static drop per rail at 1.25 times the larger of the lookup workload and all macros under
-  BIST, so 2.4% inside the block at the measured power. The grid of ``close1``, with M7 straps every 21.6 um a rail,
-  exceeded that on VDD at the hint macro in ``signoff3``. The grid now has M7 straps at the 10.8 um pitch of M8 and
-  M9, a change made after ``close1`` (Closure runs, section grid1). The drop figures, and with them the share left to
-  the package, the bumps and anything above them, will come from the release run.
+  BIST, so 2.4% inside the block at the measured power. M7 straps at the 10.8 um pitch of M8 and M9 bring VDD to
+  1.83% (12.8 mV) at the lookup workload (``signoff5``, 84.8 mW) and with all nine macros under BIST (own check
+  ``ir_bist``, 77.2 mW), which leaves 0.71% of the 3% at 1.25 times to the package, the bumps and anything above
+  them. VSS is over the limit: 3.39% (23.7 mV) at the workload and 2.80% under BIST, on the VSS rail of the row just
+  below the macro row, which the grid of ``release1`` does not join to M5 (Closure runs, section grid2). The fix is
+  in the grid and is not in this layout.
 
 Test
 ----
@@ -178,23 +178,23 @@ Scan
 
 - ``test_mode`` and ``scan_en`` are 0 in functional use and in MBIST. The SDC of those modes holds them there by case
   analysis, so the timing model gives them no arcs.
-- Twelve chains run from ``scan_in[k]`` to ``scan_out[k]``. In ``close1`` they hold 891 flops each, 10,692 in all,
+- Twelve chains run from ``scan_in[k]`` to ``scan_out[k]``. In ``release1`` they hold 890 or 891 flops each, 10,687 in all,
   stitched in placement order. ASAP7's scan flop has only an inverted output, so a chain of odd length inverts. The
   placement report ``scan_chains.txt`` lists each chain's length, lockups and inversion.
 - Shift runs at up to 100 MHz with ``scan_en`` and ``test_mode`` high and all three clocks from one tester clock. A
-  ``DLLx1`` lockup latch stands wherever a chain passes between ``core_clk`` and ``ahb_clk`` (6 in ``close1``).
+  ``DLLx1`` lockup latch stands wherever a chain passes between ``core_clk`` and ``ahb_clk`` (6 in ``release1``).
 - Every clock gate's test enable is ``scan_en | test_mode``, and every macro's chip enable is held low while
   ``scan_en`` is high.
 - The TAP controller and instruction register are not scanned, so a test setup made through the TAP survives shift.
 - In shift mode OpenSTA passes no clock through a clock gate whose test enable is held at 1. Read with OpenSTA, the
-  shift SDC leaves the gated registers untimed (840 registers in ``close1``). Our flow frees the ports and holds the
+  shift SDC leaves the gated registers untimed (840 registers in ``release1``). Our flow frees the ports and holds the
   scan flops' enables instead (``flow/shift_case.tcl``).
 
 MBIST
 
 MBIST runs March C- on all nine macros at once from the IEEE 1149.1 TAP and reports one pass/fail bit per macro. The
 BIST note (Methone-PWC BIST through the TAP) gives the instructions, the sequence and the expected status. A run takes
-5,123 core cycles (bench of ``signoff3``, against the limit of 10,000), about 300 ``tck`` cycles of polling at 50 MHz,
+5,123 core cycles (bench of ``signoff5``, against the limit of 10,000), about 300 ``tck`` cycles of polling at 50 MHz,
 and needs ``core_clk`` running. Every functional ready is low during a run, and the banks and hint store are cleared
 after it.
 
@@ -224,7 +224,7 @@ file                 contents                                                   
   reason, and each port budget names as ``-reference_pin`` the register whose arrival is nearest the clock's mean at
   SS, TT and FF. Times are in ps and loads in fF (``set_units``). Read on the ``route3`` database and SPEF at SS,
   they gave the slack of the project's own constraints within 0.6 ps in every mode. We have not repeated that
-  comparison on ``close1``.
+  comparison on a later layout.
 - Each timing model is written with one corner's Liberty loaded and no driving cell or load on the ports. It gives
   setup and hold at every timed input, the late clock-to-output of every output over its load, and the clock tree
   latency. Its header names its corner and the mean register arrival of each clock. The supplies are ``pg_pin``
@@ -233,7 +233,7 @@ file                 contents                                                   
   the committed ones with those of the last ``make handoff``.
 - ``make check_views`` holds the abstract, the models and the SDC files against the RTL's ports (names, directions,
   widths), the pin edges and layers above, the supply pins and obstructions, and the models' arcs against the inside
-  budgets. It passes on the views of ``close1`` and was seen failing on a LEF with one ``wlk2`` pin moved into walker
+  budgets. It passes on the views of ``release1`` and was seen failing on a LEF with one ``wlk2`` pin moved into walker
   0's quarter, a LEF with a pin on M6, a model without ``mnt_done``, a model with a narrowed ``wlk1_req_va`` and an SDC
   with one exception's reason removed.
 
@@ -244,25 +244,28 @@ Known limits
 ------------
 
 - The SRAM macros have only a typical Liberty view, which every corner uses with a 10% derate. Figures that rest on it
-  are estimates: setup into the macros (in ``close1`` the worst paths after one clock gate's enable, 8.5 ps at SS from
-  bank 7's macro back into it), their read paths and their 50 ps of hold. No port arc passes through a macro.
+  are estimates: setup into the macros (in ``release1`` the worst path, 6.4 ps at SS with OCV, runs from bank 7's
+  macro back into it), their read paths and their 50 ps of hold. No port arc passes through a macro.
 - No ATPG was run, so there are no patterns and no fault coverage. Shown in simulation on the routed netlist of
-  ``close1`` are the shift through all twelve chains (own check ``final_scan``) and, in banks 0, 3, 4 and 7, a write,
+  ``release1`` are the shift through all twelve chains (own check ``final_scan``) and, in banks 0, 3, 4 and 7, a write,
   a read and a response captured through the chains (own check ``scan_capture``).
 - The timing models hold the functional mode only, carry no on-chip variation and give the late clock-to-output only,
   so a top-level hold check at our outputs reads the late figure. Their inputs see an ideal slew. Inputs that the
   design leaves unread (``fill_data[0]``, ``fill_data[127:104]``, ``ahb_htrans[0]``) and the held test controls have
   no arcs. Hold at the outputs and the block's OCV are judged flat, on the netlist with its SPEF and SDC.
-- The abstract carries no antenna figures, since the kit's LEFs carry none. The abstract of ``close1`` reads back into
+- The abstract carries no antenna figures, since the kit's LEFs carry none. The abstract of ``close1`` read back into
   OpenROAD without a warning, but it has not been routed to in a top level.
-- The block is not signed off. ``signoff3`` on ``close1`` failed on the VDD drop (``ir``) and on the match of 80 AHB
-  slave registers against the RTL (``rtl``), and met slack and the electrical limits on every path and pin. The flow
-  now has the denser grid and a synthesis that keeps each state register's RTL encoding, each tried outside the flow
-  (Closure runs, sections grid1 and rtl1), and both wait for the release run. The one row in ``signoff/pending``:
+- The block is not signed off. ``signoff5`` on ``release1`` ended SIGNOFF OPEN, with 28 checks passed and ``ir`` open
+  on VSS. The router's report keeps 554 violations after the ECO route, where sign-off's routing check found no short
+  or open and its DRC deck read only a sample of the die's windows. The rows in ``signoff/pending``:
 
   =====================  ==================================================================================
   row                    open item
   =====================  ==================================================================================
+  ``pwc:ir``             VSS drop 3.39% at the lookup workload in the row below the macro row, whose VSS rail
+                         has no vias to M5; a grid halo 0.2 um inside the rows' read 1.41% in a trial
+  ``ir_bist``            VSS drop 2.80% with all nine macros under BIST, at the same rail
+  ``final_clocks``       banks 6 and 7 clocked 26.6 and 25.2 ps ahead against aims near 58 ps
   ``cells_vs_estimate``  72,026 cells after synthesis against the requirements' estimate of about 50,000, at the
                          smallest accepted ``UPPER_ENTRIES`` (``rtl1``)
   =====================  ==================================================================================

@@ -21,9 +21,10 @@ ECO repair         05:10       7 min    func setup -7.5 to +11.0 ps, hold -5.6 t
 ECO route          06:24       74 min   stuck at 554 violations, see below
 ECO route          stopped     106 min  at ``0e713b8``, with rounds; the first round came back to the same 554
 final              06:24       1 min    from the ECO database of 06:23, kept
-hand-off views     @@HANDOFF@@
-sign-off run       @@SIGNOFF@@
-own checks         @@OWN@@
+hand-off views     08:30       7 min    at ``7c20e70``, with ``-o`` for the ECO stages; ``make views`` committed them
+final reports      08:48       8 min    at ``339992d``, timing and clock reports of every mode and corner
+sign-off run       09:13       25 min   ``signoff5``, SIGNOFF OPEN, ``ir`` open
+own checks         @@OWNEND@@       @@OWNMIN@@   run one by one with ``-o`` for the ECO stages, see below
 =================  ==========  =======  =======================================================================
 
 Times are UTC of the day, from the stages' output files.
@@ -83,3 +84,54 @@ see the other checks while the ECO route's rounds ran::
 - ``record`` compared with ``signoff3``'s figures, since this run did not record. The excepted endpoints fell from
   984 to 912 with the new synthesis.
 - Power 84.8 mW, wire 674.5 mm, die 46,413 um2, 53.3% utilization.
+
+signoff5
+--------
+
+``signoff run signoff/pwc.toml -j 8 --record`` from ``make signoff`` on the same layout, after the views of this
+layout were committed. It wrote ``runs/signoff.csv``::
+
+    OPEN  ir           1 of 2 items passed, 1358 s
+            fail drop/VSS: 3.3901 % (at most 2.4), 23.7 mV at macro_spine_root (212.706, 58.32) [open: ...]
+    N/A   record       23 figures were written to runs/signoff.csv, not compared
+    SIGNOFF OPEN pwc (not signed off): 28 passed; open: ir; not applicable: frozen, antenna, levels, faults, record
+
+Every figure equals ``signoff4``'s. ``rebuilt`` compared the committed abstract and timing models with the rebuilt
+ones and passed 4 of 4.
+
+=====================  ===================================================================================
+figure                 value
+=====================  ===================================================================================
+setup slack            +6.4 ps (func and mbist at SS, bank 7's read data into its write data)
+hold slack             +9.6 ps (shift at SS), +10.2 ps at FF, +31.8 ps in func at SS
+static drop            VDD 1.83% (12.8 mV, hint macro), VSS 3.39% (23.7 mV, row below the macro row)
+power                  84.8 mW on the workload run
+die, core              46,413 um2, 44,125 um2, standard cells 10,580 um2, 53.3% after routing
+wire                   674.5 mm
+cells after synthesis  72,031 (sign-off's count, 72,026 in our synthesis report)
+=====================  ===================================================================================
+
+Own checks
+----------
+
+``make signoff`` started its own checks with a plain ``make``, which saw the ECO stages as out of date against the
+reverted ECO route script and began the ECO route again. We stopped it before it wrote anything, and ran each check
+with ``make CHECK THREADS=8 -o build/pwc/eco.odb -o build/pwc/eco_routed.odb``.
+
+================  =======  ===================================================================================
+check             result   figures
+================  =======  ===================================================================================
+final_floorplan   pass     outline 420.12 x 105.03 um (4:1), utilization 53.3%, SLVT 3.6% of 75,149 cells
+final_scan        pass     12 chains of 890 or 891 flops (10,687), 6 lockup latches, shift through all chains
+final_clocks      fail     skew 52.6 ps at SS (58.8); banks 6 and 7 lead by 26.6 and 25.2 ps against aims of
+                           57.9 and 59.5 ps (within 15); the other seven macros within 15 ps of their aims
+xcheck            pass     no control output unknown after the three resets
+ir_bist           fail     VDD 1.83% (12.8 mV) at 77.2 mW with every macro under BIST, VSS 2.80% (19.6 mV)
+                           at the spine root below the macro row
+check_views       pass     abstract, three models and three SDC files against the RTL's ports
+bist_defects      pass     nine macros, one defect each, only the macro's own fail bit set, 392 s
+scan_capture      @@SC@@
+================  =======  ===================================================================================
+
+The leads of banks 6 and 7 were 56.9 and 53.9 ps after the tree, so they moved by about 30 ps in routing or the
+ECO. Sign-off met setup and hold on every path into and out of both macros. We have not found the cause.

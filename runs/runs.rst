@@ -32,6 +32,9 @@ eco2       ECO          +10.0 (8)  0         +10.3 (8)    n/a       n/a    not r
 grid1      trial        n/a        n/a       n/a          n/a       n/a    n/a         M7 at 10.8 um: VDD 1.83%
 rtl1       synthesis    not run    not run   not run      n/a       n/a    not read    no FSM recoding: rtl pass
 grid2      trial        n/a        n/a       n/a          n/a       n/a    n/a         VSS top rail: grid halo 1.8
+release1   full flow    +6.4       0         +10.2        0         554    23,504 (1)  release 1.0 layout (9)
+signoff4   sign-off     +6.4       0         +10.2        n/a       0 (5)  10,580 (6)  FAIL: VSS drop 3.39%
+signoff5   sign-off     +6.4       0         +10.2        n/a       0 (5)  10,580 (6)  SIGNOFF OPEN: ir (VSS)
 =========  ===========  =========  ========  ===========  ========  =====  ==========  ==========================
 
 (1) Cells, taps and macros together, from the placement report.
@@ -51,6 +54,8 @@ nothing either.
 
 (8) On the repaired database of ``route3`` before its detailed route, one corner a session on the extraction of the
 routed database. The changed nets have no wires yet, so the figures are estimates.
+
+(9) The router's own count after the ECO route; sign-off's routing check found no short or open.
 
 Bench runs (``signoff run signoff/pwc.toml --only lock,design,bench,mutants``):
 
@@ -76,4 +81,5 @@ and ``signoff1``.
 ``place5``, ``cts2``, ``route2``, ``route3`` and ``eco1`` are recorded in ``backend.rst``, ``signoff1``, ``signoff2`` and ``next1``
 in ``signoff.rst``, ``test1`` in ``test1.rst`` and ``eco2`` in ``eco2.rst``. ``place5`` to ``signoff2`` were built from
 the RTL before the last two RTL changes, as was the database that ``eco2`` repaired, and ``next1`` from the frozen
-RTL. The closure runs from ``outline1`` on, with the trials ``grid1``, ``rtl1`` and ``grid2``, are recorded in ``closure.rst``.
+RTL. The closure runs from ``outline1`` on, with the trials ``grid1``, ``rtl1`` and ``grid2``, are recorded in ``closure.rst``, and ``release1`` with its sign-off
+runs ``signoff4`` and ``signoff5`` in ``release1.rst``.
