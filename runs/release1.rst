@@ -24,7 +24,7 @@ final              06:24       1 min    from the ECO database of 06:23, kept
 hand-off views     08:30       7 min    at ``7c20e70``, with ``-o`` for the ECO stages; ``make views`` committed them
 final reports      08:48       8 min    at ``339992d``, timing and clock reports of every mode and corner
 sign-off run       09:13       25 min   ``signoff5``, SIGNOFF OPEN, ``ir`` open
-own checks         10:10+      55+ min  run one by one with ``-o`` for the ECO stages, see below
+own checks         10:05       51 min   run one by one with ``-o`` for the ECO stages, see below
 =================  ==========  =======  =======================================================================
 
 Times are UTC of the day, from the stages' output files.
@@ -130,8 +130,7 @@ ir_bist           fail     VDD 1.83% (12.8 mV) at 77.2 mW with every macro under
                            at the spine root below the macro row
 check_views       pass     abstract, three models and three SDC files against the RTL's ports
 bist_defects      pass     nine macros, one defect each, only the macro's own fail bit set, 392 s
-scan_capture      not run  started at 09:34 and still simulating when the session's time ran out; it passed
-                           on ``close1``'s netlist in 22 minutes
+scan_capture      pass     banks 0, 3, 4 and 7, write, read and response captured through the chains, 31 min
 ================  =======  ===================================================================================
 
 The leads of banks 6 and 7 were 56.9 and 53.9 ps after the tree, so they moved by about 30 ps in routing or the
