@@ -2,9 +2,10 @@ release1: make signoff from a clean checkout
 ============================================
 
 ``make signoff THREADS=8`` in a fresh clone of commit ``d733b0f`` with an empty ``build/``, the thread count pinned.
-It stopped twice on flow faults. Each fault was fixed in a commit of its own, pulled into the clone, and the same
-command was started again. Make's content stamps kept every stage whose sources had not changed, so the stages
-before each fix ran once.
+It stopped once on a flow fault in global route. We stopped it three more times: to change the ECO route, to
+revert that change, and when its own-check loop began the ECO route again. Each change was a commit of its own,
+pulled into the clone, and the command was started again. Make's content stamps kept every stage whose sources had
+not changed, so the stages before each change ran once.
 
 =================  ==========  =======  =======================================================================
 stage              finished    time     notes
