@@ -40,8 +40,11 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # MACRO GRIDS
 # The macros' supply pins are M4 stripes across their whole width. M5 straps
 # over each macro join them and reach the core grid's M6.
+# The grid's halo sits 0.2 um inside the rows' halo. At the full halo the core
+# M5 straps stop 15 nm above the last row's VSS rail and pdngen drops its vias.
+set grid_halo [expr {$macro_halo - 0.2}]
 define_pdn_grid -name macros -macro -cells $design_macros -voltage_domains CORE \
-  -halo [list $macro_halo $macro_halo $macro_halo $macro_halo] -grid_over_boundary
+  -halo [list $grid_halo $grid_halo $grid_halo $grid_halo] -grid_over_boundary
 add_pdn_stripe -grid macros -layer M5 -width $m5_width -spacing $m5_spacing -pitch $m5_pitch -offset 0.3
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
