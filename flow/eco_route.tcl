@@ -23,75 +23,23 @@ foreach net [$block getNets] {
 # The router can stop on a pin of an untouched net that its pin access on the
 # routed block left without an access point (DRT-1231). That net loses its
 # wires too, and the route starts again.
-proc route_once {} {
-  global block build rerouted restarts route_log
-  set route_arguments [list -output_drc $build/reports/eco_drc.rpt -verbose 1]
-  while 1 {
-    utl::teeStringBegin
-    set failed [catch {detailed_route {*}$route_arguments} message]
-    set route_log [utl::teeStringEnd]
-    if {!$failed} {
-      return
-    }
-    if {$restarts >= 5 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $route_log -> pin]} {
-      error "detailed routing failed: $message"
-    }
-    set slash [string last / $pin]
-    set iterm [[$block findInst [string range $pin 0 [expr {$slash - 1}]]] findITerm [string range $pin [expr {$slash + 1}] end]]
-    odb::dbWire_destroy [[$iterm getNet] getWire]
-    incr rerouted
-    incr restarts
-  }
-}
-
-# Signal nets named in the router's violation report
-proc violating_nets {report_file} {
-  global block
-  set nets {}
-  if {![file readable $report_file]} {
-    return $nets
-  }
-  set file [open $report_file]
-  while {[gets $file line] >= 0} {
-    if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
-      foreach {match name} [regexp -all -inline {net:(\S+)} $sources] {
-        set net [$block findNet [string map {\\ {}} $name]]
-        if {$net ne "NULL" && ![$net isSpecial] && [lsearch -exact $nets $net] < 0} {
-          lappend nets $net
-        }
-      }
-    }
-  }
-  close $file
-  return $nets
-}
-
-# Violations between new cells and untouched wires can stay through every
-# pass, since the router keeps the untouched wires. Each further round takes
-# the wires off every signal net in a remaining violation and routes again.
+set route_arguments [list -output_drc $build/reports/eco_drc.rpt -verbose 1]
 set restarts 0
-set passes {}
-set rounds {}
-route_once
-foreach {match count} [regexp -all -inline {Number of violations = (\d+)} $route_log] {
-  lappend passes $count
-}
-for {set round 1} {[lindex $passes end] > 0 && $round <= 3} {incr round} {
-  set nets [violating_nets $build/reports/eco_drc.rpt]
-  if {[llength $nets] == 0} {
+while 1 {
+  utl::teeStringBegin
+  set failed [catch {detailed_route {*}$route_arguments} message]
+  set route_log [utl::teeStringEnd]
+  if {!$failed} {
     break
   }
-  foreach net $nets {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
+  if {$restarts >= 5 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $route_log -> pin]} {
+    error "detailed routing failed: $message"
   }
-  lappend rounds "round $round: [lindex $passes end] violations, [llength $nets] nets routed again"
-  incr rerouted [llength $nets]
-  route_once
-  foreach {match count} [regexp -all -inline {Number of violations = (\d+)} $route_log] {
-    lappend passes $count
-  }
+  set slash [string last / $pin]
+  set iterm [[$block findInst [string range $pin 0 [expr {$slash - 1}]]] findITerm [string range $pin [expr {$slash + 1}] end]]
+  odb::dbWire_destroy [[$iterm getNet] getWire]
+  incr rerouted
+  incr restarts
 }
 if {![design_is_routed]} {
   error "the design has unrouted nets after the ECO"
@@ -112,13 +60,13 @@ check_placement -verbose
 global_connect
 
 # RESULT
+set passes {}
+foreach {match count} [regexp -all -inline {Number of violations = (\d+)} $route_log] {
+  lappend passes $count
+}
 set report [open $build/reports/eco_route.txt w]
 puts $report "ECO route: $rerouted nets routed again, $restarts restarts on DRT-1231"
-foreach line $rounds {
-  puts $report "ECO route: $line"
-}
 puts $report "ECO route: router violations by pass [join $passes {, }]"
-puts $report "ECO route: [lindex $passes end] violations left"
 close $report
 
 write_db $build/eco.odb
