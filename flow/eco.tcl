@@ -31,6 +31,7 @@ foreach corner {SS FF} {
 set_dont_use $dont_use_cells
 set_routing_layers -signal $routing_layer_min-$routing_layer_max -clock $clock_layer_min-$routing_layer_max
 set_global_routing_layer_adjustment $routing_layer_min-$routing_layer_max $routing_adjustment
+adjust_macro_bands
 
 # In func the test inputs are freed for the electrical and hold repair, as in
 # the earlier stages, so that the scan paths are repaired too. In shift the

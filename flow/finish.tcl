@@ -52,6 +52,7 @@ write_spef $build/final.spef
 # the one that the routing stage kept before detailed routing
 set_routing_layers -signal $routing_layer_min-$routing_layer_max -clock $clock_layer_min-$routing_layer_max
 set_global_routing_layer_adjustment $routing_layer_min-$routing_layer_max $routing_adjustment
+adjust_macro_bands
 utl::teeStringBegin
 global_route -allow_congestion -verbose -congestion_report_file $build/reports/final_congestion.rpt
 set table [utl::teeStringEnd]

@@ -23,6 +23,7 @@ set_propagated_clock [all_clocks]
 set_dont_use $dont_use_cells
 set_routing_layers -signal $routing_layer_min-$routing_layer_max -clock $clock_layer_min-$routing_layer_max
 set_global_routing_layer_adjustment $routing_layer_min-$routing_layer_max $routing_adjustment
+adjust_macro_bands
 
 # Runs the global router and stops on any overflow that it leaves, read from
 # its final congestion table, or where it prints none, from its congestion

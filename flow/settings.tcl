@@ -94,6 +94,26 @@ set max_wire_length 150
 set clock_layer_min M4
 set routing_adjustment 0.25
 set global_route_iterations 30
+
+# The rows stop a halo short of the macro row, and the band left under each
+# macro has free M2 and M3. The global router ran the macro clock spine there
+# on M2 for 72 um, which made banks 6 and 7 late by 26 ps once extracted, so
+# the band has no M2 or M3 tracks for the global router.
+proc adjust_macro_bands {} {
+  global macro_halo
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      set band [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu) - $macro_halo}] \
+        [expr {[$box xMax] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
+      foreach layer {M2 M3} {
+        set_global_routing_region_adjustment $band -layer $layer -adjustment 0.99
+      }
+    }
+  }
+}
 set route_setup_margin 5
 set route_hold_margin 10
 set antenna_iterations 5
