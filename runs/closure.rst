@@ -177,64 +177,15 @@ Over the 8.4 um wide hint macro the grid had an M7 strap of VSS but none of VDD.
 the next VDD strap of M7, about 10 um away, so the macro read 19.0 mV against 13.3 mV in the cells beside it and 7 to
 9 mV in the bank macros.
 
-=========================================  ===========  ===========  =====================
-grid                                       VDD drop     VSS drop     first VDD bump column
-=========================================  ===========  ===========  =====================
-as built (M7 every 21.6 um a rail)         2.72%        1.55%        49.7 um in
-M7 every 10.8 um a rail                    1.83%        1.42%        49.7 um in
-M7 every 10.8 um, lattice centred on VDD   1.11%        1.56%        12.2 um in
-=========================================  ===========  ===========  =====================
+============================================  ===================================  ===============================================
+net                         as built                             no M2 or M3 tracks in the band under each macro
+==========================  ===================================  ===============================================
+``macro_spine_0_clock``     M4 16, **M2 72**, M6 5, M5 7, M7 40  M6 83, M4 6, M5 23, M7 24
+``macro_spine_1_clock``     M5 21, M6 5, M7 29                   M7 21, M7 29
+``macro_spine_2_clock``     M6 83, M7 49, M6 10, M4 11           M4 17, M4 63, M4 14, M6 6, M7 48, M6 7
+``macro_spine_root_clock``  M4 55, M4 20, M4 20                  M6 55, M6 20, M4 20
+==========================  ===================================  ===============================================
 
-The flow now has M7 at the 10.8 um pitch of M8 and M9, and the centred lattice stays as the integration notes give
-it. We also moved the lattice over the regridded database in steps of 12.5 um in x (a quarter of the pitch) at two
-offsets in y, eight positions in all. The worst drop was 1.99% on VDD and 1.93% on VSS, so the 2.4% holds wherever the
-block sits under the bumps, as far as those eight positions show:
-
-===========================  ======  ======  ======  ======
-lattice shift in x (um)      0       12.5    25      37.5
-===========================  ======  ======  ======  ======
-VDD, y shift -12.5 um        1.10%   1.21%   1.53%   1.83%
-VSS, y shift -12.5 um        1.66%   1.93%   1.33%   1.42%
-VDD, y shift +12.5 um        1.32%   1.48%   1.74%   1.99%
-VSS, y shift +12.5 um        1.44%   1.76%   1.38%   1.30%
-===========================  ======  ======  ======  ======
-
-Shifts are of the VDD lattice from the die's centre, and the sign-off lattice is the shift of (37.5, -12.5), the same
-as (-12.5, -12.5). These figures are from the trial, not from a sign-off run.
-
-rtl1
-----
-
-``points.txt`` of ``signoff3``'s ``rtl`` check listed ``u_ahb.state[0]`` and ``[1]`` among the registers that differ,
-and ``u_ahb.state[2]_reg`` and ``[3]_reg`` as found only in the final netlist. Yosys had extracted the AHB slave's
-state register as a state machine and recoded it one-hot (``FSM_RECODE`` in the synthesis log), and every register
-that reads the state then differed. The TAP and MBIST state machines were recoded too, and they matched. The AHB state
-has no reset value, only a reset branch taken when no transfer is presented, so the check had no common start state
-from which to match the two encodings.
-
-Synthesis now runs with ``-nofsm``, and every state register keeps its RTL encoding and name. ``signoff run`` with
-``--only rtl``, on a copy of the configuration pointing at the grid database of the new synthesis, passed 6 of 6 items
-in 65 s. The cell count after synthesis went from 72,034 to 72,026, and the core stayed at 420.12 x 105.03 um.
-
-grid2
------
-
-A trial like ``grid1``, on the routed database of ``release1`` with the instance power of its sign-off run. ``ir``
-there read ``drop/VSS: 3.3901 % (at most 2.4), 23.7 mV at macro_spine_root (212.706, 58.32)``. VDD passed.
-
-The row just below the macro row has its VSS rail at y = 58.32 um. The core grid's M5 straps stop at the macros'
-halo, at y = 58.335 um, which leaves no room for the via from M2, and ``pdngen`` removes those vias along the whole
-macro row (56 ``PDN-0195`` warnings, "Removing 7 via(s) between M2 and M5 at (x, 58.3120 um) for VSS"). That rail is
-then fed only along M1 and M2 from the channels between bank pairs, up to 36 um away. The cells in the gap between
-banks 3 and 4 read 23.7 mV, and the VSS rail of the next row down read at most 3.4 mV. In ``close1`` the same spot
-was VSS's worst too, at 10.7 mV, with less power in that gap.
-
-======================================  ===========  ===========
-grid on the ``release1`` database       VDD drop     VSS drop
-======================================  ===========  ===========
-as built (grid halo 2.0 um)             1.83%        3.39%
-grid halo 1.8 um, rows still at 2.0     1.83%        1.41%
-======================================  ===========  ===========
-
-The fix is a macro-grid halo 0.2 um inside the rows' halo in ``flow/power_grid.tcl``, so that the core straps reach
-the top rail. It changes the grid stage and so every stage after it, and it is not in ``release1``.
+Lengths are in um. ``flow/settings.tcl`` now gives the global router no M2 or M3 tracks in the band, a halo high,
+under each macro, and global route, the ECO and the final stage apply it. The band has no rows and no pins, so
+only wires passing along it lose those layers. The change is laid out first in ``release2``.

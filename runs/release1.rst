@@ -58,7 +58,8 @@ remaining violation (308 nets after the first round) and routes again.
 The rounds did not help. The first one took the wires off all 308 signal nets named in the violations and routed
 again: 3,065, 757, 645, 560, then 554 for 61 passes, the same count as before. A violation that survives a reroute
 of both of its nets is fixed by the cells, not by the wires, and we have not found which cell shapes cause them.
-The rounds were reverted (``7c20e70``), and the flow went on from the ECO database of the first attempt, with make
+Commit ``7c20e70`` was meant to revert the rounds but changed only the records, so ``flow/eco_route.tcl`` kept them
+until ``0e7ac60``. The release run did not use them after that stop: the flow went on from the ECO database of the first attempt, with make
 told to keep the ECO stages (``-o build/pwc/eco.odb -o build/pwc/eco_routed.odb``).
 
 The 554 router violations stay in this layout as a listed weakness. Sign-off's ``routing`` check found no short and
@@ -116,7 +117,7 @@ Own checks
 ----------
 
 ``make signoff`` started its own checks with a plain ``make``, which saw the ECO stages as out of date against the
-reverted ECO route script and began the ECO route again. We stopped it before it wrote anything, and ran each check
+ECO route script, still the one with rounds, and began the ECO route again. We stopped it before it wrote anything, and ran each check
 with ``make CHECK THREADS=8 -o build/pwc/eco.odb -o build/pwc/eco_routed.odb``.
 
 ================  =======  ===================================================================================
