@@ -35,6 +35,7 @@ grid2      trial        n/a        n/a       n/a          n/a       n/a    n/a  
 release1   full flow    +6.4       0         +10.2        0         554    23,504 (1)  release 1.0 layout (9)
 signoff4   sign-off     +6.4       0         +10.2        n/a       0 (5)  10,580 (6)  FAIL: VSS drop 3.39%
 signoff5   sign-off     +6.4       0         +10.2        n/a       0 (5)  10,580 (6)  SIGNOFF OPEN: ir (VSS)
+spine1     trial        n/a        n/a       n/a          n/a       n/a    n/a         spine off M2 under macros
 =========  ===========  =========  ========  ===========  ========  =====  ==========  ==========================
 
 (1) Cells, taps and macros together, from the placement report.
@@ -81,5 +82,5 @@ and ``signoff1``.
 ``place5``, ``cts2``, ``route2``, ``route3`` and ``eco1`` are recorded in ``backend.rst``, ``signoff1``, ``signoff2`` and ``next1``
 in ``signoff.rst``, ``test1`` in ``test1.rst`` and ``eco2`` in ``eco2.rst``. ``place5`` to ``signoff2`` were built from
 the RTL before the last two RTL changes, as was the database that ``eco2`` repaired, and ``next1`` from the frozen
-RTL. The closure runs from ``outline1`` on, with the trials ``grid1``, ``rtl1`` and ``grid2``, are recorded in ``closure.rst``, and ``release1`` with its sign-off
+RTL. The closure runs from ``outline1`` on, with the trials ``grid1``, ``rtl1``, ``grid2`` and ``spine1``, are recorded in ``closure.rst``, and ``release1`` with its sign-off
 runs ``signoff4`` and ``signoff5`` in ``release1.rst``.
