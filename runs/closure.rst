@@ -177,7 +177,89 @@ Over the 8.4 um wide hint macro the grid had an M7 strap of VSS but none of VDD.
 the next VDD strap of M7, about 10 um away, so the macro read 19.0 mV against 13.3 mV in the cells beside it and 7 to
 9 mV in the bank macros.
 
-============================================  ===================================  ===============================================
+=========================================  ===========  ===========  =====================
+grid                                       VDD drop     VSS drop     first VDD bump column
+=========================================  ===========  ===========  =====================
+as built (M7 every 21.6 um a rail)         2.72%        1.55%        49.7 um in
+M7 every 10.8 um a rail                    1.83%        1.42%        49.7 um in
+M7 every 10.8 um, lattice centred on VDD   1.11%        1.56%        12.2 um in
+=========================================  ===========  ===========  =====================
+
+The flow now has M7 at the 10.8 um pitch of M8 and M9, and the centred lattice stays as the integration notes give
+it. We also moved the lattice over the regridded database in steps of 12.5 um in x (a quarter of the pitch) at two
+offsets in y, eight positions in all. The worst drop was 1.99% on VDD and 1.93% on VSS, so the 2.4% holds wherever the
+block sits under the bumps, as far as those eight positions show:
+
+===========================  ======  ======  ======  ======
+lattice shift in x (um)      0       12.5    25      37.5
+===========================  ======  ======  ======  ======
+VDD, y shift -12.5 um        1.10%   1.21%   1.53%   1.83%
+VSS, y shift -12.5 um        1.66%   1.93%   1.33%   1.42%
+VDD, y shift +12.5 um        1.32%   1.48%   1.74%   1.99%
+VSS, y shift +12.5 um        1.44%   1.76%   1.38%   1.30%
+===========================  ======  ======  ======  ======
+
+Shifts are of the VDD lattice from the die's centre, and the sign-off lattice is the shift of (37.5, -12.5), the same
+as (-12.5, -12.5). These figures are from the trial, not from a sign-off run.
+
+rtl1
+----
+
+``points.txt`` of ``signoff3``'s ``rtl`` check listed ``u_ahb.state[0]`` and ``[1]`` among the registers that differ,
+and ``u_ahb.state[2]_reg`` and ``[3]_reg`` as found only in the final netlist. Yosys had extracted the AHB slave's
+state register as a state machine and recoded it one-hot (``FSM_RECODE`` in the synthesis log), and every register
+that reads the state then differed. The TAP and MBIST state machines were recoded too, and they matched. The AHB state
+has no reset value, only a reset branch taken when no transfer is presented, so the check had no common start state
+from which to match the two encodings.
+
+Synthesis now runs with ``-nofsm``, and every state register keeps its RTL encoding and name. ``signoff run`` with
+``--only rtl``, on a copy of the configuration pointing at the grid database of the new synthesis, passed 6 of 6 items
+in 65 s. The cell count after synthesis went from 72,034 to 72,026, and the core stayed at 420.12 x 105.03 um.
+
+grid2
+-----
+
+A trial like ``grid1``, on the routed database of ``release1`` with the instance power of its sign-off run. ``ir``
+there read ``drop/VSS: 3.3901 % (at most 2.4), 23.7 mV at macro_spine_root (212.706, 58.32)``. VDD passed.
+
+The row just below the macro row has its VSS rail at y = 58.32 um. The core grid's M5 straps stop at the macros'
+halo, at y = 58.335 um, which leaves no room for the via from M2, and ``pdngen`` removes those vias along the whole
+macro row (56 ``PDN-0195`` warnings, "Removing 7 via(s) between M2 and M5 at (x, 58.3120 um) for VSS"). That rail is
+then fed only along M1 and M2 from the channels between bank pairs, up to 36 um away. The cells in the gap between
+banks 3 and 4 read 23.7 mV, and the VSS rail of the next row down read at most 3.4 mV. In ``close1`` the same spot
+was VSS's worst too, at 10.7 mV, with less power in that gap.
+
+======================================  ===========  ===========
+grid on the ``release1`` database       VDD drop     VSS drop
+======================================  ===========  ===========
+as built (grid halo 2.0 um)             1.83%        3.39%
+grid halo 1.8 um, rows still at 2.0     1.83%        1.41%
+======================================  ===========  ===========
+
+The fix is a macro-grid halo 0.2 um inside the rows' halo in ``flow/power_grid.tcl``, so that the core straps reach
+the top rail. It changes the grid stage and so every stage after it, and it is not in ``release1``.
+
+spine1
+------
+
+A trial on the databases of ``release1``, to find why the own check ``final_clocks`` read leads of 26.6 and 25.2 ps
+for banks 6 and 7 against aims of 57.9 and 59.5 ps. We ran the clock report on the tree, routed, ECO and ECO-routed
+databases with wires estimated from placement, and the report with the extracted wires of the final database.
+
+- On estimated wires the leads do not move from the tree to the ECO's route. Banks 6 and 7 read 56.9 and 53.9 ps
+  on every database.
+- On extracted wires the registers' mean latency falls by 23 ps and most macros follow it. The two macros behind
+  ``macro_spine_1`` get 7 ps later instead.
+- The clock path to bank 6 spends 75.5 ps in the step from ``macro_spine_0`` to ``macro_spine_1`` when extracted,
+  against 49.1 ps estimated. One segment of that net in the parasitics has 2,134 ohm.
+- That net has 72 um of M2, from x = 267.9 to 339.7 um at y = 59.28 um. This is the rowless band between the last
+  row and the macro row, inside the macros' halo. The global router's guides already held the M2 run, although
+  clock nets are set to M4 and up.
+
+We repeated global routing on the tree database of ``release1`` alone, in a session of its own, and read the guides
+longer than 5 um of the spine's nets:
+
+==========================  ===================================  ===============================================
 net                         as built                             no M2 or M3 tracks in the band under each macro
 ==========================  ===================================  ===============================================
 ``macro_spine_0_clock``     M4 16, **M2 72**, M6 5, M5 7, M7 40  M6 83, M4 6, M5 23, M7 24
