@@ -7,22 +7,22 @@ clocks and resets, the port budgets, the power connection, test access and the h
 protocol are in the interface note (Methone-PWC interface), the budgets and floorplan in the specification
 (Methone-PWC specification).
 
-Figures come from the release layout of run ``release1``, its sign-off run ``signoff5``, and the views that
-``make handoff`` built from that layout. Those views are the ones under ``views/``, as ``signoff5``'s ``rebuilt``
-check confirmed. The block is not signed off (see Known limits).
+Figures come from the release layout of run ``release2``, its sign-off run ``@@SIGNOFF@@``, and the views that
+``make handoff`` built from that layout. Those views are the ones under ``views/``, which equal the four files of
+``release2``'s ``handoff/``. The sign-off verdict on ``release2`` is @@SIGNOFF@@ (see Known limits).
 
 Outline and pins
 ----------------
 
-The block is a 4:1 strip for the row between the table walkers (south) and the L2 TLB (north). In ``release1`` the die
+The block is a 4:1 strip for the row between the table walkers (south) and the L2 TLB (north). In ``release2`` the die
 is 424.44 x 109.35 um (46,413 um2) around a core of 420.12 x 105.03 um. It is placed unrotated and unmirrored only,
 since a flip would carry the south pins north or the west pins east. The abstract therefore declares no symmetry.
 
 Every signal pin is a 24 nm wide, 84 nm deep shape on the die edge. The west edge uses M4 and the south and north
-edges M5. The spans are those of the pin centres in the abstract of ``release1``.
+edges M5. The spans are those of the pin centres in the abstract of ``release2``.
 
 ==============================  ======  =====  ============================  =====
-pins                            edge    layer  span in release1 (um)         count
+pins                            edge    layer  span in release2 (um)         count
 ==============================  ======  =====  ============================  =====
 ``wlk0_*``                      south   M5     x 91.8 to 106.1               150
 ``wlk1_*``                      south   M5     x 177.9 to 192.2              150
@@ -51,22 +51,22 @@ Clocks
 port          frequency  period     uncertainty    domain                   mean register arrival
                                     setup, hold                             SS / TT / FF
 ============  =========  =========  =============  =======================  ========================
-``core_clk``  850 MHz    1,176 ps   35.3 ps, 8 ps  all but the AHB slave    348.9 / 271.8 / 229.6 ps
+``core_clk``  850 MHz    1,176 ps   35.3 ps, 8 ps  all but the AHB slave    354.4 / 276.2 / 233.4 ps
                                                    and the TAP, the nine
                                                    macros included
-``ahb_clk``   500 MHz    2,000 ps   60 ps, 8 ps    AHB-Lite slave           379.4 / 278.3 / 219.1 ps
-``tck``       50 MHz     20,000 ps  600 ps, 8 ps   TAP                      361.0 / 265.7 / 210.3 ps
+``ahb_clk``   500 MHz    2,000 ps   60 ps, 8 ps    AHB-Lite slave           379.1 / 278.3 / 219.2 ps
+``tck``       50 MHz     20,000 ps  600 ps, 8 ps   TAP                      361.8 / 266.4 / 211.0 ps
 ============  =========  =========  =============  =======================  ========================
 
 - The three clocks are mutually asynchronous. Every crossing is synchronized inside the block, so the top needs no
   relation between them and no clock groups.
 - The mean register arrival is the block's insertion delay from its clock pin, taken from the header of each timing
-  model (views of ``release1``, no driver on the clock pin). The port budgets count from it. For a rising ``core_clk``
-  the model's clock tree arcs span 257.8 to 383.2 ps at SS.
+  model (views of ``release2``, no driver on the clock pin). The port budgets count from it. For a rising ``core_clk``
+  the model's clock tree arcs span 265.2 to 388.0 ps at SS.
 - The tree stage gives each macro its own clock lead, aimed from the macro's paths, and the early clock gives the
-  macro's inputs their hold. In ``release1`` the macros are clocked 25.2 to 94.6 ps ahead of the registers' mean at SS
-  against aims of 44.6 to 91.1 ps (own check ``final_clocks``). Banks 6 and 7 came out about 33 ps below their aims,
-  outside the check's 15 ps, and ``signoff5`` still met setup and hold on every path.
+  macro's inputs their hold. In ``release2`` the macros are clocked 45.9 to 93.2 ps ahead of the registers' mean at SS
+  against aims of 44.6 to 91.1 ps (own check ``final_clocks``). Every lead is within the check's window of 15 ps
+  around its aim, the widest drift being 13.9 ps.
 - In scan shift the tester drives all three clock pins from one 100 MHz clock in phase. The block delays the roots of
   ``ahb_clk`` and ``tck`` so that their registers meet the mean arrival of ``core_clk``, and the chains' steps between
   domains pass through lockup latches.
@@ -124,52 +124,54 @@ Every input is assumed driven by a ``BUFx2_ASAP7_75t_R`` and every output loaded
 limits and the SDC.
 
 The timing model's arcs compare with the specification's inside budgets as follows (``make check_views`` on the views
-of ``release1``). An input uses its setup time plus the mean arrival, an output its clock-to-output at 5 fF less the mean
+of ``release2``). An input uses its setup time plus the mean arrival, an output its clock-to-output at 5 fF less the mean
 arrival. Hold room is what remains when the input changes at the reference, after the 8 ps hold uncertainty.
 
 ===============================  ======  ======  ========  ===============  =========  =================
 ports at SS                      used    budget  margin    worst bit        hold room  worst hold bit
 ===============================  ======  ======  ========  ===============  =========  =================
-walker and fill inputs           403.6   611     207.4     wlk0_req_valid   108.1      wlk3_req_va[23]
-walker, fill and replay outputs  548.1   611     62.9      wlk0_replay[15]
-maintenance inputs               373.5   491     117.5     mnt_asid[3]      76.5       mnt_va[41]
-maintenance outputs              235.5   611     375.5     mnt_done
-AHB-Lite inputs                  337.7   940     602.3     ahb_htrans[1]    125.5      ahb_hready
-AHB-Lite outputs                 137.2   940     802.8     ahb_hrdata[12]
-scan inputs (functional mode)    250.2   611     360.8     scan_in[9]       78.1       scan_in[7]
-scan outputs (functional mode)   222.5   611     388.5     scan_out[1]
-TAP inputs                       194.0   15,400  15,206.0  tms              57.8       tdi
-TAP output                       241.0   5,400   5,159.0   tdo
+walker and fill inputs           406.7   611     204.3     wlk0_req_valid   103.6      wlk3_req_va[23]
+walker, fill and replay outputs  549.4   611     61.6      wlk0_replay[15]
+maintenance inputs               385.4   491     105.6     mnt_va[34]       73.2       mnt_va[41]
+maintenance outputs              230.0   611     381.0     mnt_done
+AHB-Lite inputs                  338.9   940     601.1     ahb_htrans[1]    126.1      ahb_hready
+AHB-Lite outputs                 139.5   940     800.5     ahb_hrdata[10]
+scan inputs (functional mode)    249.2   611     361.8     scan_in[9]       79.3       scan_in[7]
+scan outputs (functional mode)   221.3   611     389.7     scan_out[1]
+TAP inputs                       203.0   15,400  15,197.0  tms              53.1       tdi
+TAP output                       237.7   5,400   5,162.3   tdo
 ===============================  ======  ======  ========  ===============  =========  =================
 
-All figures are in ps. At TT and FF every group has more room: the smallest setup margin is 219.5 ps at TT (``mnt_asid[2]``) and
-275.8 ps at FF (``mnt_valid``), both maintenance inputs, and the smallest hold room 42.1 ps at TT and 31.3 ps at FF
-(``tdi``).
+All figures are in ps. At TT and FF every group has more setup margin: the smallest is 218.6 ps at TT and 271.6 ps
+at FF, both at the maintenance input ``mnt_valid``. Hold room shrinks towards FF, and its smallest is 37.8 ps at TT
+and 27.4 ps at FF (``tdi``).
 
 The model carries no on-chip variation, since OpenSTA sets the derates aside while it writes a model. Sign-off applies
-5% early and late, and there ``signoff5`` met every path: the replay output ``wlk0_replay[15]`` kept 40.8 ps of
-setup slack at SS, and the block's worst hold was 9.6 ps at SS (shift) and 10.2 ps at FF. The integrator
-applies the same 5% to the ``pwc`` instance as to any cell.
+5% early and late. In ``@@SIGNOFF@@`` the replay output ``wlk0_replay[15]`` kept @@SIGNOFF@@ ps of setup slack at SS, and
+the block's worst hold was @@SIGNOFF@@ ps at SS (shift) and @@SIGNOFF@@ ps at FF. The integrator applies the same 5% to the
+``pwc`` instance as to any cell.
 
 Power
 -----
 
 - ``VDD`` and ``VSS`` are the M8 and M9 straps of the block's grid, 1.6 um wide at a pitch of 10.8 um per rail, the two
-  rails 5.4 um apart. In ``release1`` M9 runs north to south from y 2.15 to 107.20 um, VSS from x 4.06 um and VDD from
+  rails 5.4 um apart. In ``release2`` M9 runs north to south from y 2.15 to 107.20 um, VSS from x 4.06 um and VDD from
   x 9.46 um, and M8 runs west to east, VSS from y 4.06 um and VDD from y 9.46 um. The abstract gives them as the
   supply pins.
 - Each rail is fed from bumps on a 50 um pitch over the block, VSS offset by 25 um in x and y from VDD, the lattice
-  centred on the die. On the block's own origin the VDD bumps of ``release1`` stand at x = 49.72 + 50i um, y = 42.175
+  centred on the die. On the block's own origin the VDD bumps of ``release2`` stand at x = 49.72 + 50i um, y = 42.175
   and 92.175 um, and the VSS bumps at x = 24.72 + 50i um, y = 17.175 and 67.175 um (i = 0 to 7), 16 a rail with
   16 um pads. Sign-off feeds each bump as points every 2 um on the M9 straps of its own rail under the pad, 192 points
   a rail (``signoff/pwc.bumps.toml``, written by ``make bumps``).
 - The requirement allows 3% static drop per rail at 1.25 times the larger of the lookup workload and all macros under
   BIST, so 2.4% inside the block at the measured power. M7 straps at the 10.8 um pitch of M8 and M9 bring VDD to
-  1.83% (12.8 mV) at the lookup workload (``signoff5``, 84.8 mW) and with all nine macros under BIST (own check
-  ``ir_bist``, 77.2 mW), which leaves 0.71% of the 3% at 1.25 times to the package, the bumps and anything above
-  them. VSS is over the limit: 3.39% (23.7 mV) at the workload and 2.80% under BIST, on the VSS rail of the row just
-  below the macro row, which the grid of ``release1`` does not join to M5 (Closure runs, section grid2). The fix is
-  in the grid and is not in this layout.
+  @@SIGNOFF@@% (@@SIGNOFF@@ mV) at the lookup workload (``@@SIGNOFF@@``, @@SIGNOFF@@ mW) and @@SIGNOFF@@% with all nine
+  macros under BIST (own check ``ir_bist``, @@SIGNOFF@@ mW), which leaves @@SIGNOFF@@% of the 3% at 1.25 times to the
+  package, the bumps and anything above them. VSS reaches @@SIGNOFF@@% (@@SIGNOFF@@ mV) at the workload and @@SIGNOFF@@%
+  under BIST.
+- In ``release2`` the grid's macro halo sits 0.2 um inside the rows' halo, so the VSS rail of the row just below the
+  macro row keeps its vias to M5. In ``release1`` that rail had none and carried the worst VSS drop (Closure runs,
+  section grid2).
 
 Test
 ----
@@ -178,23 +180,23 @@ Scan
 
 - ``test_mode`` and ``scan_en`` are 0 in functional use and in MBIST. The SDC of those modes holds them there by case
   analysis, so the timing model gives them no arcs.
-- Twelve chains run from ``scan_in[k]`` to ``scan_out[k]``. In ``release1`` they hold 890 or 891 flops each, 10,687 in all,
+- Twelve chains run from ``scan_in[k]`` to ``scan_out[k]``. In ``release2`` they hold 890 or 891 flops each, 10,687 in all,
   stitched in placement order. ASAP7's scan flop has only an inverted output, so a chain of odd length inverts. The
   placement report ``scan_chains.txt`` lists each chain's length, lockups and inversion.
 - Shift runs at up to 100 MHz with ``scan_en`` and ``test_mode`` high and all three clocks from one tester clock. A
-  ``DLLx1`` lockup latch stands wherever a chain passes between ``core_clk`` and ``ahb_clk`` (6 in ``release1``).
+  ``DLLx1`` lockup latch stands wherever a chain passes between ``core_clk`` and ``ahb_clk`` (6 in ``release2``).
 - Every clock gate's test enable is ``scan_en | test_mode``, and every macro's chip enable is held low while
   ``scan_en`` is high.
 - The TAP controller and instruction register are not scanned, so a test setup made through the TAP survives shift.
 - In shift mode OpenSTA passes no clock through a clock gate whose test enable is held at 1. Read with OpenSTA, the
-  shift SDC leaves the gated registers untimed (840 registers in ``release1``). Our flow frees the ports and holds the
+  shift SDC leaves the gated registers untimed (840 registers in ``release2``). Our flow frees the ports and holds the
   scan flops' enables instead (``flow/shift_case.tcl``).
 
 MBIST
 
 MBIST runs March C- on all nine macros at once from the IEEE 1149.1 TAP and reports one pass/fail bit per macro. The
 BIST note (Methone-PWC BIST through the TAP) gives the instructions, the sequence and the expected status. A run takes
-5,123 core cycles (bench of ``signoff5``, against the limit of 10,000), about 300 ``tck`` cycles of polling at 50 MHz,
+@@SIGNOFF@@ core cycles (bench of ``@@SIGNOFF@@``, against the limit of 10,000), about 300 ``tck`` cycles of polling at 50 MHz,
 and needs ``core_clk`` running. Every functional ready is low during a run, and the banks and hint store are cleared
 after it.
 
@@ -233,7 +235,7 @@ file                 contents                                                   
   the committed ones with those of the last ``make handoff``.
 - ``make check_views`` holds the abstract, the models and the SDC files against the RTL's ports (names, directions,
   widths), the pin edges and layers above, the supply pins and obstructions, and the models' arcs against the inside
-  budgets. It passes on the views of ``release1`` and was seen failing on a LEF with one ``wlk2`` pin moved into walker
+  budgets. It passes on the views of ``release2`` and was seen failing on a LEF with one ``wlk2`` pin moved into walker
   0's quarter, a LEF with a pin on M6, a model without ``mnt_done``, a model with a narrowed ``wlk1_req_va`` and an SDC
   with one exception's reason removed.
 
@@ -244,8 +246,8 @@ Known limits
 ------------
 
 - The SRAM macros have only a typical Liberty view, which every corner uses with a 10% derate. Figures that rest on it
-  are estimates: setup into the macros (in ``release1`` the worst path, 6.4 ps at SS with OCV, runs from bank 7's
-  macro back into it), their read paths and their 50 ps of hold. No port arc passes through a macro.
+  are estimates: setup into the macros (in ``release2`` the worst path, @@SIGNOFF@@ ps at SS with OCV, runs from
+  @@SIGNOFF@@), their read paths and their 50 ps of hold. No port arc passes through a macro.
 - No ATPG was run, so there are no patterns and no fault coverage. Shown in simulation on the routed netlist of
   ``release1`` are the shift through all twelve chains (own check ``final_scan``) and, in banks 0, 3, 4 and 7, a write,
   a read and a response captured through the chains (own check ``scan_capture``).
@@ -255,17 +257,18 @@ Known limits
   no arcs. Hold at the outputs and the block's OCV are judged flat, on the netlist with its SPEF and SDC.
 - The abstract carries no antenna figures, since the kit's LEFs carry none. The abstract of ``close1`` read back into
   OpenROAD without a warning, but it has not been routed to in a top level.
-- The block is not signed off. ``signoff5`` on ``release1`` ended SIGNOFF OPEN, with 28 checks passed and ``ir`` open
-  on VSS. The router's report keeps 554 violations after the ECO route, where sign-off's routing check found no short
-  or open and its DRC deck read only a sample of the die's windows. The rows in ``signoff/pending``:
+- The block is @@SIGNOFF@@. ``@@SIGNOFF@@`` on ``release2`` ended @@SIGNOFF@@, with @@SIGNOFF@@ checks passed. The router's
+  report keeps 181 violations after the ECO route (554 in ``release1``), where sign-off's routing check found
+  @@SIGNOFF@@ and its DRC deck read only a sample of the die's windows. The rows in ``signoff/pending``:
 
   =====================  ==================================================================================
   row                    open item
   =====================  ==================================================================================
-  ``pwc:ir``             VSS drop 3.39% at the lookup workload in the row below the macro row, whose VSS rail
-                         has no vias to M5; a grid halo 0.2 um inside the rows' read 1.41% in a trial
-  ``ir_bist``            VSS drop 2.80% with all nine macros under BIST, at the same rail
-  ``final_clocks``       banks 6 and 7 clocked 26.6 and 25.2 ps ahead against aims near 58 ps
+  ``pwc:ir``             VSS drop @@SIGNOFF@@ at the lookup workload in ``release2``, whose grid joins the
+                         VSS rail below the macro row to M5; the same grid read 1.41% in a trial
+  ``ir_bist``            VSS drop @@SIGNOFF@@ with all nine macros under BIST
+  ``final_clocks``       leads of all nine macros within the 15 ps window in ``release2`` (widest drift
+                         13.9 ps)
   ``cells_vs_estimate``  72,026 cells after synthesis against the requirements' estimate of about 50,000, at the
                          smallest accepted ``UPPER_ENTRIES`` (``rtl1``)
   =====================  ==================================================================================
