@@ -7,9 +7,9 @@ clocks and resets, the port budgets, the power connection, test access and the h
 protocol are in the interface note (Methone-PWC interface), the budgets and floorplan in the specification
 (Methone-PWC specification).
 
-Figures come from the release layout of run ``release2``, its sign-off run ``@@SIGNOFF@@``, and the views that
+Figures come from the release layout of run ``release2``, its sign-off run ``signoff8``, and the views that
 ``make handoff`` built from that layout. Those views are the ones under ``views/``, which equal the four files of
-``release2``'s ``handoff/``. The sign-off verdict on ``release2`` is @@SIGNOFF@@ (see Known limits).
+``release2``'s ``handoff/``. The sign-off verdict on ``release2`` is SIGNOFF PASS (see Known limits).
 
 Outline and pins
 ----------------
@@ -147,8 +147,8 @@ at FF, both at the maintenance input ``mnt_valid``. Hold room shrinks towards FF
 and 27.4 ps at FF (``tdi``).
 
 The model carries no on-chip variation, since OpenSTA sets the derates aside while it writes a model. Sign-off applies
-5% early and late. In ``@@SIGNOFF@@`` the replay output ``wlk0_replay[15]`` kept @@SIGNOFF@@ ps of setup slack at SS, and
-the block's worst hold was @@SIGNOFF@@ ps at SS (shift) and @@SIGNOFF@@ ps at FF. The integrator applies the same 5% to the
+5% early and late, and there ``signoff8`` met every path: the worst setup slack at SS was 2.5 ps (bank 7's macro
+read data into its write data), and the block's worst hold was 9.8 ps at SS (shift) and 9.9 ps at FF. The integrator applies the same 5% to the
 ``pwc`` instance as to any cell.
 
 Power
@@ -165,10 +165,9 @@ Power
   a rail (``signoff/pwc.bumps.toml``, written by ``make bumps``).
 - The requirement allows 3% static drop per rail at 1.25 times the larger of the lookup workload and all macros under
   BIST, so 2.4% inside the block at the measured power. M7 straps at the 10.8 um pitch of M8 and M9 bring VDD to
-  @@SIGNOFF@@% (@@SIGNOFF@@ mV) at the lookup workload (``@@SIGNOFF@@``, @@SIGNOFF@@ mW) and @@SIGNOFF@@% with all nine
-  macros under BIST (own check ``ir_bist``, @@SIGNOFF@@ mW), which leaves @@SIGNOFF@@% of the 3% at 1.25 times to the
-  package, the bumps and anything above them. VSS reaches @@SIGNOFF@@% (@@SIGNOFF@@ mV) at the workload and @@SIGNOFF@@%
-  under BIST.
+  1.83% (12.8 mV) at the lookup workload (``signoff8``, 84.9 mW) and with all nine macros under BIST (own check
+  ``ir_bist``, 77.2 mW), which leaves 0.71% of the 3% at 1.25 times to the package, the bumps and anything above
+  them. VSS reaches 1.40% (9.8 mV) at the workload and 1.42% under BIST.
 - In ``release2`` the grid's macro halo sits 0.2 um inside the rows' halo, so the VSS rail of the row just below the
   macro row keeps its vias to M5. In ``release1`` that rail had none and carried the worst VSS drop (Closure runs,
   section grid2).
@@ -196,7 +195,7 @@ MBIST
 
 MBIST runs March C- on all nine macros at once from the IEEE 1149.1 TAP and reports one pass/fail bit per macro. The
 BIST note (Methone-PWC BIST through the TAP) gives the instructions, the sequence and the expected status. A run takes
-@@SIGNOFF@@ core cycles (bench of ``@@SIGNOFF@@``, against the limit of 10,000), about 300 ``tck`` cycles of polling at 50 MHz,
+5,123 core cycles (bench of ``signoff8``, against the limit of 10,000), about 300 ``tck`` cycles of polling at 50 MHz,
 and needs ``core_clk`` running. Every functional ready is low during a run, and the banks and hint store are cleared
 after it.
 
@@ -246,10 +245,10 @@ Known limits
 ------------
 
 - The SRAM macros have only a typical Liberty view, which every corner uses with a 10% derate. Figures that rest on it
-  are estimates: setup into the macros (in ``release2`` the worst path, @@SIGNOFF@@ ps at SS with OCV, runs from
-  @@SIGNOFF@@), their read paths and their 50 ps of hold. No port arc passes through a macro.
+  are estimates: setup into the macros (in ``release2`` the worst path, 2.5 ps at SS with OCV, runs from
+  bank 7's macro back into it), their read paths and their 50 ps of hold. No port arc passes through a macro.
 - No ATPG was run, so there are no patterns and no fault coverage. Shown in simulation on the routed netlist of
-  ``release1`` are the shift through all twelve chains (own check ``final_scan``) and, in banks 0, 3, 4 and 7, a write,
+  ``release2`` are the shift through all twelve chains (own check ``final_scan``) and, in banks 0, 3, 4 and 7, a write,
   a read and a response captured through the chains (own check ``scan_capture``).
 - The timing models hold the functional mode only, carry no on-chip variation and give the late clock-to-output only,
   so a top-level hold check at our outputs reads the late figure. Their inputs see an ideal slew. Inputs that the
@@ -257,18 +256,13 @@ Known limits
   no arcs. Hold at the outputs and the block's OCV are judged flat, on the netlist with its SPEF and SDC.
 - The abstract carries no antenna figures, since the kit's LEFs carry none. The abstract of ``close1`` read back into
   OpenROAD without a warning, but it has not been routed to in a top level.
-- The block is @@SIGNOFF@@. ``@@SIGNOFF@@`` on ``release2`` ended @@SIGNOFF@@, with @@SIGNOFF@@ checks passed. The router's
-  report keeps 181 violations after the ECO route (554 in ``release1``), where sign-off's routing check found
-  @@SIGNOFF@@ and its DRC deck read only a sample of the die's windows. The rows in ``signoff/pending``:
+- The block is signed off. ``signoff8`` on ``release2`` ended SIGNOFF PASS with 29 checks passed. The router's report keeps 181
+  violations after the ECO route (554 in ``release1``), where sign-off's routing check found no short or open and its
+  DRC deck read only a sample of the die's windows. One row stays in ``signoff/pending``:
 
   =====================  ==================================================================================
   row                    open item
   =====================  ==================================================================================
-  ``pwc:ir``             VSS drop @@SIGNOFF@@ at the lookup workload in ``release2``, whose grid joins the
-                         VSS rail below the macro row to M5; the same grid read 1.41% in a trial
-  ``ir_bist``            VSS drop @@SIGNOFF@@ with all nine macros under BIST
-  ``final_clocks``       leads of all nine macros within the 15 ps window in ``release2`` (widest drift
-                         13.9 ps)
   ``cells_vs_estimate``  72,026 cells after synthesis against the requirements' estimate of about 50,000, at the
                          smallest accepted ``UPPER_ENTRIES`` (``rtl1``)
   =====================  ==================================================================================

@@ -36,6 +36,10 @@ release1   full flow    +6.4       0         +10.2        0         554    23,50
 signoff4   sign-off     +6.4       0         +10.2        n/a       0 (5)  10,580 (6)  FAIL: VSS drop 3.39%
 signoff5   sign-off     +6.4       0         +10.2        n/a       0 (5)  10,580 (6)  SIGNOFF OPEN: ir (VSS)
 spine1     trial        n/a        n/a       n/a          n/a       n/a    n/a         spine off M2 under macros
+release2   full flow    +2.5       0         +9.9         0         181    23,506 (1)  release layout (9)
+signoff6   sign-off     +2.5       0         +9.9         n/a       0 (5)  10,584 (6)  FAIL: rebuilt, stale row
+signoff7   sign-off     +2.5       0         +9.9         n/a       0 (5)  10,584 (6)  FAIL: stale pwc:ir row
+signoff8   sign-off     +2.5       0         +9.9         n/a       0 (5)  10,584 (6)  SIGNOFF PASS
 =========  ===========  =========  ========  ===========  ========  =====  ==========  ==========================
 
 (1) Cells, taps and macros together, from the placement report.
@@ -83,4 +87,5 @@ and ``signoff1``.
 in ``signoff.rst``, ``test1`` in ``test1.rst`` and ``eco2`` in ``eco2.rst``. ``place5`` to ``signoff2`` were built from
 the RTL before the last two RTL changes, as was the database that ``eco2`` repaired, and ``next1`` from the frozen
 RTL. The closure runs from ``outline1`` on, with the trials ``grid1``, ``rtl1``, ``grid2`` and ``spine1``, are recorded in ``closure.rst``, and ``release1`` with its sign-off
-runs ``signoff4`` and ``signoff5`` in ``release1.rst``.
+runs ``signoff4`` and ``signoff5`` in ``release1.rst``, and ``release2`` with ``signoff6`` to ``signoff8`` in
+``release2.rst``.

@@ -7,41 +7,44 @@ invalidation removes a pointer that it used. Level-0 pointers live in a fully as
 level-2 pointers in eight 64x256 SRAM banks, and per-identifier sharing hints in a 256x32 SRAM written over AHB-Lite.
 MBIST for all nine macros runs from an IEEE 1149.1 TAP.
 
-<img src="runs/release1/layout.png" alt="placed cells and macros of the final layout, run release1" width="640">
+<img src="runs/release2/layout.png" alt="placed cells and macros of the final layout, run release2" width="640">
 
-The block is **not signed off**. Release 1.0 is the layout of run `release1`, a `make signoff` begun in a clean
-checkout and resumed on its kept stages after each flow fix, and its sign-off run `signoff5` ends SIGNOFF OPEN: 28 checks pass and `ir` is open. The static drop on VSS is
-3.39% against 2.4% in the row just below the macro row, whose VSS rail has no vias up to M5 (`runs/closure.rst`,
-grid2). The fix is known and measured in a trial (1.41%) but not laid out. VDD reads 1.83%. Every open item stands
-in `signoff/pending`.
+The block is **signed off**. Release 1.0 is the layout of run `release2`, one uninterrupted `make signoff` in a
+clean checkout, and its sign-off run `signoff8` ends **SIGNOFF PASS** with 29 checks passed. Every own check of
+`make signoff` passes on the same layout. The `make signoff` itself ended with status 1, because its own sign-off
+run `signoff6` compared the timing models of the earlier layout under `views/` with the new ones. We committed the
+new views and ran sign-off again on the same build. One pending row stays: the design has 72,026 cells after synthesis
+against the requirements' estimate of about 50,000, which no check fails.
 
 ## Targets and results
 
-Figures are from run `release1` and its sign-off run `signoff5`, unless the row names another run. The layout was
-built with the scripts of commit `7c20e70` and signed off at `339992d`. Later commits change only documents, records
-and pending rows. Both sign-off runs on the release layout (`signoff4`, `signoff5`) read the same figures.
+Figures are from run `release2` and its sign-off run `signoff8`, unless the row names another run. `release2` is one
+uninterrupted `make signoff THREADS=8` in a clean checkout of commit `940ef77`. Its views were committed at `3d40817`,
+and `signoff8` ran at `be074a9`, after the pending rows that its first sign-off runs no longer needed were removed.
+Later commits change only documents and records.
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| core clock | 850 MHz at SS, 3% uncertainty, 5% OCV | func and mbist: +6.4 ps at SS, +221.3 ps at FF; shift: +453.7 ps at SS; TNS 0 | signoff5 |
-| hold | 8 ps uncertainty | func and mbist: +31.8 ps at SS, +10.2 ps at FF; shift: +9.6 ps at SS, +10.2 ps at FF | signoff5 |
-| slew, capacitance | Liberty's limits | no pin over its limit at SS, TT or FF | signoff5 |
-| lookups per cycle, sustained | at least 2.5 on average over random bases | 2.714 over 128 draws, worst draw 1.149 | bench3, signoff5 |
-| lookups per cycle, peak | at least 4.0 | 4.0 | signoff5 |
-| hit latency | at most 6 cycles | 5 | signoff5 |
-| replay latency | at most 1 cycle | 1 | signoff5 |
-| invalidation by identifier | at most 136 cycles | 129 | signoff5 |
-| MBIST | at most 10,000 core cycles, pass/fail per macro | 5,123; each of 27 defects sets only its macro's bit on the RTL, and nine of them on the routed netlist | signoff5, test1, release1 (`bist_defects`, 9 of 9) |
-| cells | about 50,000 | 72,026 after synthesis at `UPPER_ENTRIES` = 10 (over the estimate) | release1 |
-| outline | 4:1 at 53% | core 420.12 x 105.03 um, 53.3% after routing; die 46,413 um2 | release1, signoff5 |
-| SLVT share | at most 35% | 3.6% of 75,149 cells | release1 |
-| scan | twelve chains within 2%, lockups | 12 chains of 890 or 891 flops (spread 0.11%), 6 lockups, shift simulation through all chains passes; scan capture through banks 0, 3, 4 and 7 passes | release1 |
-| routing | M2 to M7, clean | no overflow; sign-off finds no short or open, but the router's report keeps 554 violations after the ECO | release1, signoff5 |
-| static IR drop | 3% at 1.25 times the larger workload (2.4% at the workload) | VDD 1.83% (12.8 mV), VSS **3.39%** (23.7 mV) at the lookup workload; VDD 1.83%, VSS 2.80% with all macros under BIST (own check `ir_bist`, 77.2 mW) | signoff5, release1 |
-| power | | 84.8 mW on the workload run | signoff5 |
-| sign-off | SIGNOFF PASS | SIGNOFF OPEN: 28 checks pass, `ir` open (VSS drop) | signoff5 |
+| core clock | 850 MHz at SS, 3% uncertainty, 5% OCV | func and mbist: +2.5 ps at SS, +216.6 ps at FF; shift: +457.3 ps at SS; TNS 0 | signoff8 |
+| hold | 8 ps uncertainty | func and mbist: +31.9 ps at SS, +9.9 ps at FF; shift: +9.8 ps at SS, +9.9 ps at FF | signoff8 |
+| slew, capacitance | Liberty's limits | no pin over its limit at SS, TT or FF | signoff8 |
+| lookups per cycle, sustained | at least 2.5 on average over random bases | 2.714 over 128 draws, worst draw 1.149 | bench3, signoff8 |
+| lookups per cycle, peak | at least 4.0 | 4.0 | signoff8 |
+| hit latency | at most 6 cycles | 5 | signoff8 |
+| replay latency | at most 1 cycle | 1 | signoff8 |
+| invalidation by identifier | at most 136 cycles | 129 | signoff8 |
+| MBIST | at most 10,000 core cycles, pass/fail per macro | 5,123; each of 27 defects sets only its macro's bit on the RTL, and nine of them on the routed netlist | signoff8, test1, release2 (`bist_defects`) |
+| cells | about 50,000 | 72,026 after synthesis at `UPPER_ENTRIES` = 10 (over the estimate) | release2 |
+| outline | 4:1 at 53% | core 420.12 x 105.03 um, 53.3% after routing; die 46,413 um2 | release2, signoff8 |
+| SLVT share | at most 35% | 3.7% of 75,198 cells | release2 |
+| scan | twelve chains within 2%, lockups | 12 chains of 890 or 891 flops (spread 0.11%), 6 lockups, shift simulation through all chains passes; scan capture through banks 0, 3, 4 and 7 passes | release2 |
+| routing | M2 to M7, clean | no overflow; sign-off finds no short or open, but the router's report keeps 181 violations after the ECO | release2, signoff8 |
+| static IR drop | 3% at 1.25 times the larger workload (2.4% at the workload) | VDD 1.83% (12.8 mV), VSS 1.40% (9.8 mV) at the lookup workload; VDD 1.83%, VSS 1.42% with all macros under BIST (own check `ir_bist`, 77.2 mW) | signoff8, release2 |
+| clock leads of the macros | within 15 ps of each macro's aim | 45.9 to 93.2 ps, widest drift 13.9 ps (own check `final_clocks`) | release2 |
+| power | | 84.9 mW on the workload run | signoff8 |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS: 29 checks pass | signoff8 |
 
-The table of runs is `runs/runs.rst`. The release run is recorded in `runs/release1.rst`, the closure runs and
+The table of runs is `runs/runs.rst`. The release run is recorded in `runs/release2.rst` (the earlier `release1` in `runs/release1.rst`), the closure runs and
 trials in `runs/closure.rst`, the bench's in `runs/bench.rst` and the production tests' in `runs/test1.rst`. The
 sustained figure is the mean over 128 random draws of the hot-set bases; a third of the draws fall below 2.5,
 because the bank hash is linear in the region index and the banks replace by a toggle (`runs/bench.rst`, bench3).
@@ -61,7 +64,9 @@ Delivered, built by `make handoff` from the release layout into `build/pwc/hando
 
 The integration notes (`doc/integration.rst`) and the BIST note (`doc/bist.rst`) go with them. To rebuild, run
 `make signoff THREADS=8` in a clean checkout: it builds the layout and the views, runs the sign-off command with
-`--record` and then our own checks. At 8 threads it takes about four hours and a peak of 30 GB.
+`--record` and then our own checks. At 8 threads `release2` took 3 h 27 min to the views, and then about 25 minutes
+for the sign-off command and 50 for our own checks, at a peak of 30 GB. A layout from a changed flow also changes
+the timing models by a few percent, so its first sign-off run fails `rebuilt` until `make views` is committed.
 
 ## Changes after freeze
 
@@ -75,12 +80,16 @@ read by a design review (the last section of the design review note):
   when the key is recorded. The replay outputs missed by 1.5 ps in run `signoff1`, and had 49.2 ps at placement after
   the change (run `close1`).
 
-The flow changed after `close1` in four places, each with a record in `runs/`:
+The flow changed after `close1` in these places, each with a record in `runs/`:
 
 - M7 straps at the 10.8 um pitch of M8 and M9, so that both rails cross the hint macro (grid1: VDD 2.72% to 1.83%).
 - Synthesis keeps every state machine's encoding, so that the AHB slave's state matches the RTL's (rtl1).
 - Global route and the ECO legalize up to 60 um, past the rowless gaps between bank pairs (release1).
 - `make signoff` records its figures in `runs/signoff.csv`.
+- The power grid's macro halo sits 0.2 um inside the rows' halo, so the last row below the macro row keeps its VSS
+  vias to M5 (grid2, release2: VSS 3.39% to 1.40%).
+- The global router has no M2 or M3 tracks in the rowless band under each macro, where it had run the macro clock
+  spine on M2 (spine1, release2: banks 6 and 7 lead by 52.7 and 51.3 ps against aims of 57.9 and 59.5 ps).
 
 ## Layout of the repository
 
@@ -115,25 +124,20 @@ project's sign-off) and, for the protocol models only, Debian's `rumur`.
 
 `THREADS` sets the thread count of every tool (default 4). `build/` holds every result and is never committed. Each
 stage depends on a stamp of its sources' content, so a kept build folder is rebuilt only where a source changed. At
-8 threads the release run took 9 minutes to placement, 15 for the tree, 4 for global routing, 73 for detailed
-routing (29.6 GB), 81 for the ECO and its route, 8 for the views and 25 minutes for the sign-off command
-(`runs/release1.rst`).
+8 threads the release run took 8 minutes to placement, 16 for the tree, 6 for global routing, 85 for detailed
+routing (29.6 GB), 70 for the ECO and its route, 22 for the final reports and the views, and 25 minutes for
+the sign-off command (`runs/release2.rst`).
 
 ## Open items
 
 Every miss stands in `signoff/pending` with its figure and cause. Beside them:
 
-- The VSS drop below the macro row (`pwc:ir`). The grid's macro halo must sit 0.2 um inside the rows' halo, so that
-  the core straps reach the last row's VSS rail. That changes the grid stage and every stage after it, so it needs a
-  full layout run.
-- The release run was stopped and resumed on its kept stages three times: on a global-route fault, to change the ECO
-  route, and to revert that change. Its own checks were then run one by one (`runs/release1.rst`). No single
-  uninterrupted `make signoff` has run.
-- The clock leads of bank macros 6 and 7 came out at 26.6 and 25.2 ps against aims near 58 ps (own check
-  `final_clocks`), though they were within 15 ps of the aims after the tree. Sign-off met every path through both
-  macros. We have not found what moved them.
-- The router's report keeps 554 violations after the ECO route, which a reroute of every net named in them did not
-  clear. Sign-off's routing check finds no short or open, and its DRC deck reads only a sample of the die's windows.
+- The router's report keeps 181 violations after the ECO route (554 in `release1`). About a third are between two nets
+  that the ECO did not touch, and a trial found such violations in the routed database before any ECO. This points to the
+  router reading violations into wires that its own full route finished clean; we have not found which shapes. Sign-off's routing check finds no short or
+  open, and its DRC deck reads only a sample of the die's windows.
+- Setup at SS has 2.5 ps left, on bank 7's macro read data into its write data, a path that rests on the macros'
+  typical-only timing.
 - The sustained figure is an average. A third of the random draws fall below 2.5 (worst 1.149), because the level-2
   bank hash is linear in the region index and each bank replaces by one toggle. A row-local replacement and a
   non-linear row group gave a mean of 3.196 and a worst draw of 2.217 on a copy of the RTL (`runs/bench.rst`); it is
