@@ -289,6 +289,8 @@ within 30 um. Around it we set these targets, which our clock check reads at SS,
 - The macros hang on a spine of their own along the south edge of the macro row. It taps the tree where each macro's
   clock leads the mean arrival at the registers that feed it by 80 ps at SS, which covers the macros' 50 ps of hold
   without delay chains on their inputs.
+- The spine runs on M4 to M7. The band under each macro, between the last row and the macro, gives the global
+  router no M2 or M3 tracks, since an M2 run of the spine there made banks 6 and 7 late by 26 ps in ``release1``.
 - Each macro's lead is then aimed from the paths that it meets. A later macro clock gives the write data, address and
   enables more time and the read path into the registers less, so a macro is delayed by half the difference between
   the worst setup slack at its inputs and at its outputs. The delay stops where the inputs would keep less than 25 ps
@@ -438,6 +440,8 @@ estimate of about 9,000 um2 of standard cells after scan and repair plus 12,800 
   (vertical) to carry them down, and a macro grid joining each macro's M4 pins from M5. No signal is routed above M7.
   Each rail has an M7 strap over the 8.4 um wide hint macro. With M7 at twice that pitch the hint macro's VDD came
   along M6 from the next strap, and it read 2.72% of drop against 1.83% with the denser M7 (run ``grid1``).
+  The macro grid's halo is 0.2 um narrower than the rows' halo, so that the core straps reach the VSS rail of the
+  last row below the macro row (VSS 3.39% in ``release1``, 1.40% in ``release2``).
 - Bumps: each rail has bumps on a 50 um pitch over the block, VSS offset by 25 um from VDD. Each bump is given to the
   drop analysis as several points on the M9 straps under its pad.
 
