@@ -7,7 +7,7 @@ SIGNOFF_CHECKS ?= lock,design,bench,coverage,mutants
 all: place reports
 
 # CI
-test: bench place check_floorplan check_scan early
+test: bench formal place check_floorplan check_scan early
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only $(SIGNOFF_CHECKS) --out build/signoff/bench
@@ -32,3 +32,4 @@ signoff: finish handoff
 include flow/flow.mk
 include flow/checks.mk
 include model/murphi/model.mk
+include tb/formal/formal.mk

@@ -558,3 +558,10 @@ limits. H4 and H5 are estimates from synthesized netlists and the release 1.0 la
 H1 and H2 are now closed in the RTL (``c29a886`` and ``a539798``, run ``hash3``). The change for H2 added 125 um2 to
 the synthesized area, which H3's derivation does not yet include, and it shortened the synthesized cycle-1 path into
 bank 0's address from 646.3 to 615.3 ps, which bears on H4. H3 and H4 stay open until the release 1.1 layout run.
+
+For H4, the first flow run of release 1.1 to the global route (``l11``) had six bank address inputs under 20 ps, the
+worst at 10.1 ps. The cycle-1 path now starts at registers on both sides of the scheduler, a one-hot request per
+bank in each port head and a registered reservation in each bank, and the row select takes the priority pick before
+the bank's availability (``runs/cycle1.rst``). On global routes the worst macro input then has 34.8 ps (run ``l14``).
+Four proofs show each new register or select equal to the logic it replaces, and the bench's logs are unchanged. H4
+stays open until the release 1.1 layout is signed off.

@@ -431,7 +431,11 @@ Estimated slow-corner budgets of the long paths, with the kit's RVT figures:
 
 - Cycle 1 across the full length, scheduler at the centre: launch 100 ps, port to scheduler 110, arbitration 80, select
   to the farthest bank 150, BIST and input mux 60, SRAM setup 55 with its 10% derate, uncertainty 35, OCV 50. About 640
-  ps of the 1,176 ps period, plus 80 ps if the macros' clock is not early.
+  ps of the 1,176 ps period, plus 80 ps if the macros' clock is not early. In release 1.1 the path starts at
+  registers on both sides of the scheduler: each port head holds a one-hot request per bank and each bank a
+  registered reservation, and the row select takes the priority pick alone, before the bank's availability. On
+  global routes its worst path into a macro address had 34.8 ps of slack at SS, against 10.1 ps before (runs ``l14``
+  and ``l11``, ``runs/cycle1.rst``).
 - The grant loop back to the port is about 500 ps.
 - SRAM read: 240 ps clock to output with derate, two-way compare and a seven-level parity tree, way select and register.
   About 780 ps, less the macros' early clock.

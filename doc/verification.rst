@@ -623,6 +623,37 @@ its read or its write reserves the bank. A probe inside the design, in a
 scratch copy of the bench, confirmed that state in run ``mut1`` and found no
 cycle in any run with a fill waiting in a bank during a sweep or init.
 
+Proofs
+------
+
+Four registers and selects of release 1.1 stand in for logic that the scheduler's grant waited on. Each has a proof
+by k-induction with SymbiYosys (``make formal``, part of ``make test``) that it equals the form it replaces, and each
+proof runs a second time on a copy of the RTL with one fault, where it must fail.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 56 30
+
+   * - proof
+     - property
+     - fault in the copy
+   * - ``bank_reserved``
+     - a bank's registered ``reserved`` equals ``((fill_read | fill_write) & (fill_age == 4)) | bist_mode`` in every
+       cycle after a reset, given that ``bist_mode`` follows ``bist_mode_next``
+     - the age's clear term dropped
+   * - ``mbist_mode``
+     - ``bist_mode`` equals the last cycle's ``bist_mode_next``
+     - the finish term dropped
+   * - ``port_request``
+     - a port's ``head_request`` equals ``a_valid & a_needs_bank``, one-hot in the head's bank, after a reset
+     - the invalidation left out of a waiting head's request
+   * - ``sched_lookup``
+     - a bank's ``lookup_valid`` equals the OR of its grants, and with it the row is the granted port's
+     - ``lookup_valid`` without a request
+
+The bank proof leaves the macro's read data free. Each proof takes one module alone and says nothing about the rest
+of the block.
+
 Checks on the netlist and layout
 --------------------------------
 

@@ -126,7 +126,7 @@ PWC_GDS := $(wildcard $(PWC_PLATFORM)/gds/asap7sc7p5t_28_[LR]_*.gds $(PWC_PLATFO
 PWC_LEFS := $(PWC_PLATFORM)/lef/asap7_tech_1x_201209.lef $(wildcard $(PWC_PLATFORM)/lef/asap7sc7p5t_28_[LR]_1x_*.lef \
   $(PWC_PLATFORM)/lef/asap7sc7p5t_28_SL_1x_*.lef) $(PWC_PLATFORM)/lef/fakeram7_64x256.lef $(PWC_PLATFORM)/lef/fakeram7_256x32.lef
 
-.PHONY: cts global_route route eco finish handoff views check_views
+.PHONY: cts global_route route eco finish handoff views check_views macro_paths
 
 cts: $(PWC_BUILD)/cts.odb $(PWC_BUILD)/reports/cts_timing.txt $(call PWC_STAGE_CLOCKS,cts)
 global_route: $(PWC_BUILD)/global_route.odb
@@ -145,6 +145,11 @@ $(PWC_BUILD)/cts.odb: $(PWC_BUILD)/placed.odb $(call pwc_stamp,cts)
 $(PWC_BUILD)/global_route.odb: $(PWC_BUILD)/cts.odb $(call pwc_stamp,global_route)
 	$(PWC_ENV) $(OPENROAD) flow/global_route.tcl > $(PWC_BUILD)/logs/global_route.log 2>&1 \
 	  || (tail -20 $(PWC_BUILD)/logs/global_route.log; exit 1)
+
+# Worst paths into the macro inputs at SS on global routes
+macro_paths: $(PWC_BUILD)/global_route.odb
+	$(PWC_ENV) STAGE=global_route $(OPENROAD) flow/macro_paths.tcl > $(PWC_BUILD)/logs/macro_paths.log 2>&1 \
+	  || (tail -20 $(PWC_BUILD)/logs/macro_paths.log; exit 1)
 
 $(PWC_BUILD)/route.odb: $(PWC_BUILD)/global_route.odb $(call pwc_stamp,route)
 	$(PWC_ENV) $(OPENROAD) flow/route.tcl > $(PWC_BUILD)/logs/route.log 2>&1 \

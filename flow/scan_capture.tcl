@@ -74,7 +74,8 @@ proc alias {local bit} {
   switch $local {
     a_valid { return [list head_valid -1] }
     a_needs_bank { return [list head_needs_bank -1] }
-    a_hash { return [expr {$bit < 3 ? [list head_bank $bit] : [list head_row [expr {$bit - 3}]]}] }
+    a_request { return [list head_request $bit] }
+    a_hash { return [list head_row $bit] }
     a_vmid { return [list head_key $bit] }
     a_asid { return [list head_key [expr {16 + $bit}]] }
     a_va { return [list head_key [expr {32 + $bit}]] }
@@ -215,12 +216,13 @@ expect base u_inval.sweep_active 1 0
 expect base u_mbist.bist_mode 1 0
 for {set b 0} {$b < 8} {incr b} {
   expect base "u_sched.gen_bank\[$b\].last" 2 3
-  foreach register {fill_read fill_merge fill_write tag_valid result_valid} {
+  foreach register {fill_read fill_merge fill_write tag_valid result_valid reserved} {
     expect base u_bank$b.$register 1 0
   }
 }
 for {set p 0} {$p < 4} {incr p} {
   expect base u_port$p.a_valid 1 0
+  expect base u_port$p.a_request 8 0
 }
 
 # Nothing else may use the banks at either capture
@@ -243,7 +245,9 @@ foreach case $cases {
   # write state
   for {set p 0} {$p < 4} {incr p} {
     load 1 u_port$p.a_valid 1 0
+    load 1 u_port$p.a_request 8 0
   }
+  load 1 u_bank$bank.reserved 1 0
   load 1 u_bank$bank.fill_write 1 1
   load 1 u_bank$bank.fill_read 1 0
   load 1 u_bank$bank.fill_merge 1 0
@@ -261,7 +265,9 @@ foreach case $cases {
   load 2 u_bank$bank.fill_merge 1 0
   load 2 u_port$port.a_valid 1 1
   load 2 u_port$port.a_needs_bank 1 1
-  load 2 u_port$port.a_hash 9 [expr {($row << 3) | $bank}]
+  load 2 u_port$port.a_hash 6 $row 3
+  load 2 u_port$port.a_request 8 [expr {1 << $bank}]
+  load 2 u_bank$bank.reserved 1 0
   load 2 u_port$port.a_level 2 $level
   load 2 u_port$port.a_va 27 $va 21
   load 2 u_port$port.a_asid 16 $asid

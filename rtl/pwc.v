@@ -162,7 +162,7 @@ module pwc #(
     wire [3:0] accept_valid;
     wire [19:0] accept_walk;
     wire [3:0] head_valid;
-    wire [11:0] head_bank;
+    wire [31:0] head_request;
     wire [23:0] head_row;
     wire [3:0] head_needs_bank;
     wire [243:0] head_key;
@@ -213,6 +213,7 @@ module pwc #(
     wire core_resp_valid;
     wire [31:0] core_resp_rdata;
     wire bist_mode;
+    wire bist_mode_next;
     wire bist_hold;
     wire [3:0] port_busy;
     wire datapath_idle;
@@ -254,7 +255,7 @@ module pwc #(
         .accept_valid(accept_valid[0]),
         .accept_walk(accept_walk[4:0]),
         .head_valid(head_valid[0]),
-        .head_bank(head_bank[2:0]),
+        .head_request(head_request[7:0]),
         .head_row(head_row[5:0]),
         .head_needs_bank(head_needs_bank[0]),
         .head_key(head_key[60:0]),
@@ -304,7 +305,7 @@ module pwc #(
         .accept_valid(accept_valid[1]),
         .accept_walk(accept_walk[9:5]),
         .head_valid(head_valid[1]),
-        .head_bank(head_bank[5:3]),
+        .head_request(head_request[15:8]),
         .head_row(head_row[11:6]),
         .head_needs_bank(head_needs_bank[1]),
         .head_key(head_key[121:61]),
@@ -354,7 +355,7 @@ module pwc #(
         .accept_valid(accept_valid[2]),
         .accept_walk(accept_walk[14:10]),
         .head_valid(head_valid[2]),
-        .head_bank(head_bank[8:6]),
+        .head_request(head_request[23:16]),
         .head_row(head_row[17:12]),
         .head_needs_bank(head_needs_bank[2]),
         .head_key(head_key[182:122]),
@@ -404,7 +405,7 @@ module pwc #(
         .accept_valid(accept_valid[3]),
         .accept_walk(accept_walk[19:15]),
         .head_valid(head_valid[3]),
-        .head_bank(head_bank[11:9]),
+        .head_request(head_request[31:24]),
         .head_row(head_row[23:18]),
         .head_needs_bank(head_needs_bank[3]),
         .head_key(head_key[243:183]),
@@ -442,7 +443,7 @@ module pwc #(
         .clk(core_clk),
         .rst(core_rst),
         .head_valid(head_valid),
-        .head_bank(head_bank),
+        .head_request(head_request),
         .head_row(head_row),
         .head_needs_bank(head_needs_bank),
         .head_key(head_key),
@@ -486,6 +487,7 @@ module pwc #(
         .inval_asid(inval_asid),
         .inval_va(inval_va),
         .bist_mode(bist_mode),
+        .bist_mode_next(bist_mode_next),
         .bist_clear(bist_clear),
         .bist_read(bist_read),
         .bist_write(bist_write),
@@ -525,6 +527,7 @@ module pwc #(
         .inval_asid(inval_asid),
         .inval_va(inval_va),
         .bist_mode(bist_mode),
+        .bist_mode_next(bist_mode_next),
         .bist_clear(bist_clear),
         .bist_read(bist_read),
         .bist_write(bist_write),
@@ -564,6 +567,7 @@ module pwc #(
         .inval_asid(inval_asid),
         .inval_va(inval_va),
         .bist_mode(bist_mode),
+        .bist_mode_next(bist_mode_next),
         .bist_clear(bist_clear),
         .bist_read(bist_read),
         .bist_write(bist_write),
@@ -603,6 +607,7 @@ module pwc #(
         .inval_asid(inval_asid),
         .inval_va(inval_va),
         .bist_mode(bist_mode),
+        .bist_mode_next(bist_mode_next),
         .bist_clear(bist_clear),
         .bist_read(bist_read),
         .bist_write(bist_write),
@@ -642,6 +647,7 @@ module pwc #(
         .inval_asid(inval_asid),
         .inval_va(inval_va),
         .bist_mode(bist_mode),
+        .bist_mode_next(bist_mode_next),
         .bist_clear(bist_clear),
         .bist_read(bist_read),
         .bist_write(bist_write),
@@ -681,6 +687,7 @@ module pwc #(
         .inval_asid(inval_asid),
         .inval_va(inval_va),
         .bist_mode(bist_mode),
+        .bist_mode_next(bist_mode_next),
         .bist_clear(bist_clear),
         .bist_read(bist_read),
         .bist_write(bist_write),
@@ -720,6 +727,7 @@ module pwc #(
         .inval_asid(inval_asid),
         .inval_va(inval_va),
         .bist_mode(bist_mode),
+        .bist_mode_next(bist_mode_next),
         .bist_clear(bist_clear),
         .bist_read(bist_read),
         .bist_write(bist_write),
@@ -759,6 +767,7 @@ module pwc #(
         .inval_asid(inval_asid),
         .inval_va(inval_va),
         .bist_mode(bist_mode),
+        .bist_mode_next(bist_mode_next),
         .bist_clear(bist_clear),
         .bist_read(bist_read),
         .bist_write(bist_write),
@@ -974,6 +983,7 @@ module pwc #(
         .idle(datapath_idle),
         .bist_hold(bist_hold),
         .bist_mode(bist_mode),
+        .bist_mode_next(bist_mode_next),
         .bist_clear(bist_clear),
         .bist_read(bist_read),
         .bist_write(bist_write),

@@ -24,7 +24,7 @@ module pwc_bank (
     output fill_busy,
     output fill_idle,
     input fill_drop,
-    output reserved,
+    output reg reserved,
 
     // SWEEP
     input sweep_read,
@@ -37,6 +37,7 @@ module pwc_bank (
 
     // BIST
     input bist_mode,
+    input bist_mode_next,
     input bist_clear,
     input bist_read,
     input bist_write,
@@ -185,16 +186,17 @@ module pwc_bank (
     wire start_load = fill_load & unit_free & ~next_valid;
     wire park_load = fill_load & ~start_load;
 
+    wire fill_read_next = ~rst & ~fill_drop & (start_next | start_load | (fill_read & ~fill_do_read));
+    wire fill_write_next = ~rst & ~fill_drop & (fill_merge | (fill_write & ~fill_do_write));
+
     always @(posedge clk) begin
+        fill_read <= fill_read_next;
+        fill_write <= fill_write_next;
         if (rst | fill_drop) begin
-            fill_read <= 1'b0;
             fill_merge <= 1'b0;
-            fill_write <= 1'b0;
             next_valid <= 1'b0;
         end else begin
-            fill_read <= start_next | start_load | (fill_read & ~fill_do_read);
             fill_merge <= fill_do_read;
-            fill_write <= fill_merge | (fill_write & ~fill_do_write);
             if (start_next)
                 next_valid <= 1'b0;
             else if (park_load)
@@ -203,8 +205,12 @@ module pwc_bank (
     end
 
     // Age of the pending operation
+    wire age_clear = rst | fill_do_read | fill_do_write | start_next | start_load | fill_merge;
+    wire age_limit_next = ~age_clear & ((fill_age == FILL_AGE_LIMIT) |
+                                        ((fill_read | fill_write) & (fill_age == FILL_AGE_LIMIT - 3'd1)));
+
     always @(posedge clk) begin
-        if (rst | fill_do_read | fill_do_write | start_next | start_load | fill_merge) begin
+        if (age_clear) begin
             fill_age <= 3'd0;
         end else if ((fill_read | fill_write) & (fill_age != FILL_AGE_LIMIT)) begin
             fill_age <= fill_age + 3'd1;
@@ -242,8 +248,30 @@ module pwc_bank (
     assign fill_busy = next_valid;
     assign fill_idle = ~fill_read & ~fill_merge & ~fill_write & ~next_valid;
 
-    // BIST owns the macro while it runs, so the bank reads as reserved and no lookup is granted.
-    assign reserved = ((fill_read | fill_write) & (fill_age == FILL_AGE_LIMIT)) | bist_mode;
+    // BIST owns the macro while it runs, so the bank reads as reserved and no lookup is granted. The flag is
+    // registered from the next state of the fill unit and of the BIST mode, so that the scheduler's grant starts
+    // from a register. After a reset it equals the combinational form, which the proof in tb/formal shows.
+    always @(posedge clk) begin
+        reserved <= ((fill_read_next | fill_write_next) & age_limit_next) | bist_mode_next;
+    end
+
+`ifdef FORMAL
+    // Registered reservation against its combinational form
+    reg f_reset_seen = 1'b0;
+    reg f_bist_mode_next = 1'b0;
+    always @(posedge clk) begin
+        f_reset_seen <= f_reset_seen | rst;
+        f_bist_mode_next <= bist_mode_next;
+    end
+    always @(*) begin
+        if (rst)
+            assume (!bist_mode_next);
+        if (f_reset_seen) begin
+            assume (bist_mode == f_bist_mode_next);
+            assert (reserved == (((fill_read | fill_write) & (fill_age == FILL_AGE_LIMIT)) | bist_mode));
+        end
+    end
+`endif
 
     // REPLACEMENT STATE
     // One bit per row names the way of the row's last hit, set at the end of the cycle after the compare. A fill that

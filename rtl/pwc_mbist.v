@@ -7,6 +7,7 @@ module pwc_mbist (
     input  wire        idle,          // no lookup, fill or sweep in flight
     output reg         bist_hold,
     output reg         bist_mode,
+    output wire        bist_mode_next,
     output reg         bist_clear,
     output reg         bist_read,
     output reg         bist_write,
@@ -184,6 +185,22 @@ module pwc_mbist (
 
     // BIST BUS
     wire       march = (phase == PHASE_MARCH) & ~abort_sync;
+
+    assign bist_mode_next = ~rst & (go | (bist_mode & (phase != PHASE_FINISH)));
+
+`ifdef FORMAL
+    // The next mode is the mode of the next cycle
+    reg f_past_valid = 1'b0;
+    reg f_mode_next = 1'b0;
+    always @(posedge clk) begin
+        f_past_valid <= 1'b1;
+        f_mode_next <= bist_mode_next;
+    end
+    always @(*) begin
+        if (f_past_valid)
+            assert (bist_mode == f_mode_next);
+    end
+`endif
 
     always @(posedge clk) begin
         if (rst) begin

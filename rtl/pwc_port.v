@@ -20,7 +20,7 @@ module pwc_port #(
 
     // HEAD TO SCHEDULER
     output head_valid,
-    output [2:0] head_bank,
+    output [7:0] head_request,                 // per bank, a head that needs it
     output [5:0] head_row,
     output head_needs_bank,
     output [60:0] head_key,                    // {level, va[47:21], asid, vmid}
@@ -87,6 +87,7 @@ module pwc_port #(
     reg [15:0] a_asid;
     reg [15:0] a_vmid;
     reg [8:0] a_hash;
+    reg [7:0] a_request;                       // a_valid & a_needs_bank, one-hot in a_hash[2:0]
 
     reg b_valid;
     reg b_kill;
@@ -108,6 +109,7 @@ module pwc_port #(
             a_valid <= 1'b0;
             a_kill <= 1'b0;
             a_needs_bank <= 1'b0;
+            a_request <= 8'd0;
             b_valid <= 1'b0;
             b_kill <= 1'b0;
             b_needs_bank <= 1'b0;
@@ -116,13 +118,16 @@ module pwc_port #(
                 a_valid <= 1'b1;
                 a_kill <= b_kill | inval_pulse;
                 a_needs_bank <= b_needs_bank & ~inval_pulse;
+                a_request <= {8{b_needs_bank & ~inval_pulse}} & (8'd1 << b_hash[2:0]);
             end else if (a_free) begin
                 a_valid <= accept;
                 a_kill <= 1'b0;
                 a_needs_bank <= needs_bank;
+                a_request <= {8{accept & needs_bank}} & (8'd1 << hash[2:0]);
             end else begin
                 a_kill <= a_kill | inval_pulse;
                 a_needs_bank <= a_needs_bank & ~inval_pulse;
+                a_request <= a_request & {8{~inval_pulse}};
             end
 
             b_valid <= b_valid_next;
@@ -176,8 +181,9 @@ module pwc_port #(
     assign accept_valid = accept;
     assign accept_walk = req_walk;
 
+    // The scheduler reads the head's bank as a registered one-hot request, not as a compare of a_hash.
     assign head_valid = a_valid;
-    assign head_bank = a_hash[2:0];
+    assign head_request = a_request;
     assign head_row = a_hash[8:3];
     assign head_needs_bank = a_needs_bank;
     assign head_key = {a_level, a_va, a_asid, a_vmid};
@@ -349,5 +355,17 @@ module pwc_port #(
 
     // DRAIN STATUS
     assign busy = a_valid | b_valid | c2_valid | c3_valid | c4_valid;
+
+`ifdef FORMAL
+    // One-hot request against the head's registers
+    reg f_reset_seen = 1'b0;
+    always @(posedge clk) begin
+        f_reset_seen <= f_reset_seen | rst;
+    end
+    always @(*) begin
+        if (f_reset_seen)
+            assert (a_request == ({8{a_valid & a_needs_bank}} & (8'd1 << a_hash[2:0])));
+    end
+`endif
 
 endmodule

@@ -5,7 +5,7 @@ module pwc_sched (
 
     // PORT HEADS
     input [3:0] head_valid,
-    input [11:0] head_bank,
+    input [31:0] head_request,                 // eight banks per port
     input [23:0] head_row,
     input [3:0] head_needs_bank,
     input [243:0] head_key,
@@ -30,13 +30,14 @@ module pwc_sched (
         for (b = 0; b < 8; b = b + 1) begin : gen_bank
             wire [3:0] request;
             wire [3:0] ahead;
+            wire [3:0] pick;                   // winner before the bank's availability
             wire [3:0] won;
             wire available = ~sweep_active & ~bank_reserved[b];
             wire [1:0] winner;
             reg [1:0] last;                    // port granted last
 
             for (p = 0; p < 4; p = p + 1) begin : gen_request
-                assign request[p] = head_valid[p] & head_needs_bank[p] & (head_bank[3*p +: 3] == b);
+                assign request[p] = head_request[8*p + b];
             end
 
             // Rotating priority
@@ -52,7 +53,8 @@ module pwc_sched (
             assign ahead[1] = |(request & ahead_of_1);
             assign ahead[2] = |(request & ahead_of_2);
             assign ahead[3] = |(request & ahead_of_3);
-            assign won = {4{available}} & request & ~ahead;
+            assign pick = request & ~ahead;
+            assign won = {4{available}} & pick;
 
             assign winner = {won[3] | won[2], won[3] | won[1]};
 
@@ -65,9 +67,21 @@ module pwc_sched (
             end
 
             // Lookup to the bank
-            assign lookup_valid[b] = |won;
+            // The row follows the pick, so that its selects carry few loads and no bank state. The bank reads the
+            // row only with lookup_valid, which needs no priority, since some request always wins.
+            assign lookup_valid[b] = available & (|request);
             assign lookup_port[2*b +: 2] = winner;
-            assign lookup_row[6*b +: 6] = ({6{won[0]}} & head_row[5:0]) | ({6{won[1]}} & head_row[11:6]) | ({6{won[2]}} & head_row[17:12]) | ({6{won[3]}} & head_row[23:18]);
+            assign lookup_row[6*b +: 6] = ({6{pick[0]}} & head_row[5:0]) | ({6{pick[1]}} & head_row[11:6]) | ({6{pick[2]}} & head_row[17:12]) | ({6{pick[3]}} & head_row[23:18]);
+
+`ifdef FORMAL
+            // Valid and row as the granted port's
+            wire [5:0] won_row = ({6{won[0]}} & head_row[5:0]) | ({6{won[1]}} & head_row[11:6]) | ({6{won[2]}} & head_row[17:12]) | ({6{won[3]}} & head_row[23:18]);
+            always @(*) begin
+                assert (lookup_valid[b] == (|won));
+                if (lookup_valid[b])
+                    assert (lookup_row[6*b +: 6] == won_row);
+            end
+`endif
             assign lookup_key[61*b +: 61] = ({61{won[0]}} & head_key[60:0]) | ({61{won[1]}} & head_key[121:61]) | ({61{won[2]}} & head_key[182:122]) | ({61{won[3]}} & head_key[243:183]);
 
             for (p = 0; p < 4; p = p + 1) begin : gen_transpose

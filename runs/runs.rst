@@ -46,6 +46,9 @@ r0         full flow    +0.5       0         +7.9         0         0 (9)  23,47
 r0b        route        +5.3 (3)   0         +10.0 (3)    0         0      not read    equal to r0 to route
 fp11       floorplan    not run    not run   not run      n/a       n/a    22,269 (11) 1.1 die over the limit
 l11        groute       +5.4 (3)   0         +10.1 (3)    0         n/a    not read    1.1 reaches groute
+l12        groute       +5.4 (3)   0         +10.0 (3)    0         n/a    not read    reservation registered
+l13        groute       +5.8 (3)   0         +10.0 (3)    0         n/a    not read    one-hot head requests
+l14        groute       +6.6 (3)   0         +10.0 (3)    0         n/a    not read    macro inputs from +34.8
 =========  ===========  =========  ========  ===========  ========  =====  ==========  ==========================
 
 (1) Cells, taps and macros together, from the placement report.

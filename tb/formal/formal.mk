@@ -1,0 +1,38 @@
+# PROOFS
+# Each proof runs on the RTL, and then on a copy of the RTL with one known
+# fault, where it must fail.
+
+FORMAL_BUILD := build/formal
+FORMAL_PROOFS := bank_reserved mbist_mode port_request sched_lookup
+FORMAL_FAULT_bank_reserved := rtl/pwc_bank.v|s/wire age_limit_next = ~age_clear \& /wire age_limit_next = /
+FORMAL_FAULT_mbist_mode := rtl/pwc_mbist.v|s/(bist_mode \& (phase != PHASE_FINISH))/bist_mode/
+FORMAL_FAULT_sched_lookup := rtl/pwc_sched.v|s/assign lookup_valid\[b\] = available \& (|request);/assign lookup_valid[b] = available;/
+FORMAL_FAULT_port_request := rtl/pwc_port.v|s/a_request <= a_request \& {8{~inval_pulse}};/a_request <= a_request;/
+
+.PHONY: formal
+
+formal:
+	@command -v sby > /dev/null || { echo "formal: sby not found"; exit 1; }
+	@mkdir -p $(FORMAL_BUILD)/src
+	@for proof in $(FORMAL_PROOFS); do \
+	  case $$proof in \
+	    bank_reserved) fault='$(FORMAL_FAULT_bank_reserved)' ;; \
+	    mbist_mode) fault='$(FORMAL_FAULT_mbist_mode)' ;; \
+	    port_request) fault='$(FORMAL_FAULT_port_request)' ;; \
+	    sched_lookup) fault='$(FORMAL_FAULT_sched_lookup)' ;; \
+	  esac; \
+	  source=$${fault%%|*}; \
+	  sed "$${fault#*|}" $$source > $(FORMAL_BUILD)/src/$$(basename $$source); \
+	  if cmp -s $$source $(FORMAL_BUILD)/src/$$(basename $$source); then \
+	    echo "formal $$proof: FAIL, the fault did not change $$source"; exit 1; \
+	  fi; \
+	  timeout 600 sby -f -d $(FORMAL_BUILD)/$$proof tb/formal/$$proof.sby prove > $(FORMAL_BUILD)/$$proof.log 2>&1; \
+	  if ! grep -q 'DONE (PASS, rc=0)' $(FORMAL_BUILD)/$$proof.log; then \
+	    echo "formal $$proof: FAIL, see $(FORMAL_BUILD)/$$proof.log"; exit 1; \
+	  fi; \
+	  timeout 600 sby -f -d $(FORMAL_BUILD)/$${proof}_fault tb/formal/$$proof.sby bad > $(FORMAL_BUILD)/$${proof}_fault.log 2>&1; \
+	  if ! grep -q 'DONE (FAIL, rc=2)' $(FORMAL_BUILD)/$${proof}_fault.log; then \
+	    echo "formal $$proof: FAIL, the faulty copy was not caught, see $(FORMAL_BUILD)/$${proof}_fault.log"; exit 1; \
+	  fi; \
+	  echo "formal $$proof: PASS, and the faulty copy fails"; \
+	done

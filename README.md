@@ -48,7 +48,7 @@ Later commits change only documents and records.
 | replay latency | at most 1 cycle | 1 | signoff8 |
 | invalidation by identifier | at most 136 cycles | 129 | signoff8 |
 | MBIST | at most 10,000 core cycles, pass/fail per macro | 5,123; each of 27 defects sets only its macro's bit on the RTL, and nine of them on the routed netlist | signoff8, test1, release2 (`bist_defects`) |
-| cells | about 50,000 | 72,026 after synthesis at `UPPER_ENTRIES` = 10 (over the estimate); release 1.1's RTL 75,450 | release2; fp11 |
+| cells | about 50,000 | 72,026 after synthesis at `UPPER_ENTRIES` = 10 (over the estimate); release 1.1's RTL 75,861 | release2; l14 |
 | outline | 4:1 at 53% | core 420.12 x 105.03 um, 53.3% after routing; die 46,413 um2 | release2, signoff8 |
 | SLVT share | at most 35% | 3.7% of 75,198 cells | release2 |
 | scan | twelve chains within 2%, lockups | 12 chains of 890 or 891 flops (spread 0.11%), 6 lockups, shift simulation through all chains passes; scan capture through banks 0, 3, 4 and 7 passes | release2 |
@@ -102,6 +102,10 @@ Its RTL is merged at `b33691a`; no layout run has built it yet.
 - A way that the sweep removes keeps even parity, and the macro's enables come from the bank's registered sweep cycle
   alone (design review H1 and H2), which takes the read data off the enable path and the parity decision off the
   write data's fan-out.
+- The cycle-1 path into the bank macros starts at registers on both sides of the scheduler: a one-hot request per
+  bank in each port head and a registered reservation in each bank, and the row select takes the priority pick
+  before the bank's availability (`runs/cycle1.rst`). Four proofs, run by `make formal`, show each equal to the logic
+  it replaces.
 
 | figure | release 1.0 | release 1.1's RTL | runs |
 |---|---|---|---|
@@ -109,14 +113,17 @@ Its RTL is merged at `b33691a`; no layout run has built it yet.
 | the same on seed 4, run once after the choice | 2.707, 1.077 | 3.200, 3.010 | hash2 |
 | fill port in the worst draw, offered and held | 1.000, 0.240 | 1.000, 0.292 | bench3, hash1 |
 | peak, hit latency, replay, invalidation, MBIST | 4.0, 5, 1, 129, 5,123 | the same | hash3 |
-| cells after synthesis | 72,026 | 75,450 | rtl1, fp11 |
+| cells after synthesis | 72,026 | 75,861 | rtl1, l14 |
+| worst macro input on global routes, SS | | +34.8 ps (+10.1 ps before the cycle-1 change) | l14, l11 |
 
 The bench, the mutants (the three known survivors, no new one) and coverage pass on it (`runs/hash3.rst`), and the
 sign-off configuration has a goal of 2.5 on the worst draw. The review's findings are in the last section of the
 design review note. Open before its layout: the floorplan's 53% rule gives a die of 47,819 um2, over the locked
-46,500 (pending row `pwc:goals:die_area_um2`), and the walker input path and the cycle-1 path into bank 0 are
-estimated from synthesis at about 60 and 13 to 45 ps of slack. A first run of its flow to the global route (`l11`)
-had no overflow, setup +5.4 ps and hold +10.1 ps over SS and FF.
+46,500 (pending row `pwc:goals:die_area_um2`). A first run of its flow to the global route (`l11`) had no overflow,
+setup +5.4 ps and hold +10.1 ps over SS and FF, and six bank address inputs under 20 ps. With the cycle-1 change
+(`l14`) the global route has setup +6.6 ps and hold +10.0 ps, and every macro path 34.8 ps or more at SS; the worst
+paths of the block are the walkers' invalidation folds, which are not macro paths. No release 1.1 layout has been
+routed yet.
 
 ## Changes after freeze
 
@@ -151,7 +158,7 @@ The flow changed after `close1` in these places, each with a record in `runs/`:
 | folder | contents |
 |---|---|
 | `rtl/` | hand-written Verilog, one module per file, top `pwc` |
-| `tb/` | self-checking testbench `pwc_tb`, models of both SRAM macros and of the ICG cell, and the benches of the own checks |
+| `tb/` | self-checking testbench `pwc_tb`, models of both SRAM macros and of the ICG cell, the benches of the own checks, and the proofs in `tb/formal/` |
 | `model/` | reference model used by the bench as its scoreboard, and the Murphi protocol models |
 | `constraints/` | SDC for the modes `func`, `mbist` and `shift`, and the shared port budgets |
 | `flow/` | our Tcl flow (Yosys, OpenROAD, KLayout), one database a stage, and our own checks |
@@ -161,15 +168,17 @@ The flow changed after `close1` in these places, each with a record in `runs/`:
 
 ## Running
 
-The project needs the machine's installed tools: Yosys with read_slang, OpenROAD, Verilator, Icarus Verilog, KLayout
+The project needs the machine's installed tools: Yosys with read_slang, OpenROAD, Verilator, Icarus Verilog, SymbiYosys with Yices, KLayout
 with its Python module, the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`, the `signoff` command (the
 project's sign-off) and, for the protocol models only, Debian's `rumur`.
 
 | command | what it does |
 |---|---|
-| `make test` | the CI test: `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement with scan, the floorplan and scan checks and `signoff run --early` on the placed database |
+| `make test` | the CI test: `signoff run --only lock,design,bench,coverage,mutants`, the proofs, the flow through placement with scan, the floorplan and scan checks and `signoff run --early` on the placed database |
+| `make formal` | the SymbiYosys proofs of `tb/formal/`, each also on a copy of the RTL with one fault, where it must fail |
 | `make place`, `make reports` | synthesis to placement into `build/pwc/`, and timing per mode and corner with the layout picture |
 | `make cts`, `make global_route`, `make route`, `make finish` | clock tree, global and detailed routing, and the final database, GDS, netlist and parasitics |
+| `make macro_paths` | the worst paths into and out of the macros at SS on global routes |
 | `make eco` | extraction in a session of its own, electrical, setup and hold repair in `func` and `shift` on the extracted wires, and one detailed route of the changed nets; `finish` builds from it |
 | `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and plain SDC of each mode |
 | `make views` | copies the abstract and the three timing models into `views/`, where sign-off compares them with rebuilt ones |
