@@ -32,7 +32,7 @@ Results
 Timing on global routes at SS in ``func`` with propagated clocks, from ``make macro_paths`` (the worst path to each
 macro input, ``build/pwc/reports/macro_paths_global_route.txt``). ``l12`` and ``l13`` were read with the same commands
 before the target existed, and ``l11``'s database read again by the target gives the same figures. Cells are from
-synthesis.
+synthesis. Excerpts of ``l11``'s and ``l14``'s reports are in ``runs/cycle1/``.
 
 =====  ========  =============  ==================  ====================  ==============  ========
 run    commit    setup, hold    worst macro input   macro inputs < 20 ps  next worst      cells
