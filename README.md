@@ -79,9 +79,10 @@ Delivered, built by `make handoff` from the release layout into `build/pwc/hando
 The integration notes (`doc/integration.rst`) and the BIST note (`doc/bist.rst`) go with them. Release 1.0's views
 are those of commit `3d40817`; `views/` now holds those of run `r0` (release 1.0.1).
 
-To rebuild, run `make signoff THREADS=8` in a clean checkout: it builds the layout and the views, runs the sign-off
-command with `--record` and then our own checks. At 8 threads `release2` took 3 h 27 min to the views, and then about
-25 minutes for the sign-off command and 50 for our own checks, at a peak of 30 GB. A layout from a changed flow also
+To rebuild, run `make signoff THREADS=8` in a clean checkout: it builds the layout and the views, then runs the
+sign-off command with `--record` and our own checks beside it (in release 1.1's flow; the commits of release 1.0 and
+1.0.1 run them after it, one at a time). At 8 threads `release2` took 3 h 27 min to the views, and then about 25
+minutes for the sign-off command and 50 for our own checks, at a peak of 30 GB. A layout from a changed flow also
 changes the timing models by a few percent, so its first sign-off run fails `rebuilt` until `make views` is
 committed.
 
@@ -182,7 +183,7 @@ project's sign-off) and, for the protocol models only, Debian's `rumur`.
 | `make eco` | extraction in a session of its own, electrical, setup and hold repair in `func` and `shift` on the extracted wires, and one detailed route of the changed nets; `finish` builds from it |
 | `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and plain SDC of each mode |
 | `make views` | copies the abstract and the three timing models into `views/`, where sign-off compares them with rebuilt ones |
-| `make signoff` | the whole flow, `signoff run`, then our own checks: `final_floorplan`, `final_scan`, `final_clocks`, `xcheck`, `ir_bist`, `check_views`, `bist_defects` and `scan_capture` |
+| `make signoff` | the whole flow, then `signoff run` and, beside it, our own checks four at a time: `final_floorplan`, `final_scan`, `final_clocks`, `xcheck`, `ir_bist`, `check_views`, `bist_defects` and `scan_capture` |
 | `make bumps` | rewrites `signoff/pwc.bumps.toml`, the bump feed points of the drop analysis |
 | `make model` | both Murphi models, outside CI |
 
