@@ -5,51 +5,53 @@ Every run that decided something, in order. Slack is in ps at the SS corner in `
 otherwise. Placement runs time with ideal clocks and wires estimated from placement, so their hold figures are only a
 first look. Area is the standard-cell area from the run's own report, macros excluded.
 
-=========  ===========  =========  ========  ===========  ========  =====  ==========  ==========================
-run        stage        WNS        TNS       hold (FF)    overflow  DRC    area um2    decided
-=========  ===========  =========  ========  ===========  ========  =====  ==========  ==========================
-synth1     synthesis    not run    not run   not run      n/a       n/a    8,621       ``UPPER_ENTRIES`` = 10
-synth2     synthesis    not run    not run   not run      n/a       n/a    7,978       size correction
-place1     placement    +0.5       0         not read     n/a       n/a    not read    fold keys at acceptance
-place3     placement    -2.5       -4.7      +8.4         n/a       n/a    21,721 (1)  late hint select
-place4     placement    +8.1       0         +9.0         n/a       n/a    21,791 (1)  trial netlist accepted
-scan1      placement    +2.5       0         +10.1        n/a       n/a    49.7% (2)   scan chains accepted
-cts1       clock tree   -22.6      -22.6     +13.7        n/a       n/a    not read    shift hold to repair
-route1     groute       +5.4       not read  not read     0         n/a    not read    detailed route started
-place5     placement    +2.5       0         +1.2         n/a       n/a    not read    placed with scan
-cts2       clock tree   +10.2      0         +15.0        n/a       n/a    23,195 (1)  tree accepted
-route2     route        +5.1 (3)   not read  not read     0         lost   not read    fill of every flavour
-route3     route        -30.0 (4)  -2,121    -7.1         0         0      23,198 (1)  routed layout
-eco1       ECO          +5.4 (3)   not read  +10.3 (3)    0         2.0 M  not read    ECO lost the routing
-signoff1   sign-off     -30.0      -2,119    -7.1         n/a       0 (5)  10,266 (6)  first full sign-off run
-signoff2   sign-off     -30.0      -2,119    -7.1         n/a       0 (5)  10,266 (6)  SIGNOFF OPEN, recorded
-next1      clock tree   +11.3      0         +14.6        n/a       n/a    23,197 (1)  frozen RTL placed
-outline1   clock tree   0 (7)      0         not read     n/a       n/a    22,596 (1)  53% outline, hold margins
-cts3       clock tree   0 (7)      0         not read     n/a       n/a    22,789 (1)  stopped for the replay change
-close1     ECO, final   +4.4       0         +9.8         0         0      23,483 (1)  closure layout
-signoff3   sign-off     +4.4       0         +9.8         n/a       0 (5)  10,560 (6)  SIGNOFF FAIL: ir, rtl
-eco2       ECO          +10.0 (8)  0         +10.3 (8)    n/a       n/a    not read    route needs ~25 GB
-grid1      trial        n/a        n/a       n/a          n/a       n/a    n/a         M7 at 10.8 um: VDD 1.83%
-rtl1       synthesis    not run    not run   not run      n/a       n/a    not read    no FSM recoding: rtl pass
-grid2      trial        n/a        n/a       n/a          n/a       n/a    n/a         VSS top rail: grid halo 1.8
-release1   full flow    +6.4       0         +10.2        0         554    23,504 (1)  release 1.0 layout (9)
-signoff4   sign-off     +6.4       0         +10.2        n/a       0 (5)  10,580 (6)  FAIL: VSS drop 3.39%
-signoff5   sign-off     +6.4       0         +10.2        n/a       0 (5)  10,580 (6)  SIGNOFF OPEN: ir (VSS)
-spine1     trial        n/a        n/a       n/a          n/a       n/a    n/a         spine off M2 under macros
-release2   full flow    +2.5       0         +9.9         0         181    23,506 (1)  release layout (9)
-signoff6   sign-off     +2.5       0         +9.9         n/a       0 (5)  10,584 (6)  FAIL: rebuilt, stale row
-signoff7   sign-off     +2.5       0         +9.9         n/a       0 (5)  10,584 (6)  FAIL: stale pwc:ir row
-signoff8   sign-off     +2.5       0         +9.9         n/a       0 (5)  10,584 (6)  SIGNOFF PASS
-detA       groute       +5.4       0         +8.4 (3)     0         n/a    not read    runs part at the mirroring
-t1         trial        n/a        n/a       n/a          n/a       0 (10) n/a         ECO route in a new session
-r0         full flow    +0.5       0         +7.9         0         0 (9)  23,477 (1)  release 1.0.1 views
-r0b        route        +5.3 (3)   0         +10.0 (3)    0         0      not read    equal to r0 to route
-fp11       floorplan    not run    not run   not run      n/a       n/a    22,269 (11) 1.1 die over the limit
-l11        groute       +5.4 (3)   0         +10.1 (3)    0         n/a    not read    1.1 reaches groute
-l12        groute       +5.4 (3)   0         +10.0 (3)    0         n/a    not read    reservation registered
-l13        groute       +5.8 (3)   0         +10.0 (3)    0         n/a    not read    one-hot head requests
-l14        groute       +6.6 (3)   0         +10.0 (3)    0         n/a    not read    macro inputs from +34.8
-=========  ===========  =========  ========  ===========  ========  =====  ==========  ==========================
+=========  ===========  =========  ========  ===========  ========  ======  ===========  ==========================
+run        stage        WNS        TNS       hold (FF)    overflow  DRC     area um2     decided
+=========  ===========  =========  ========  ===========  ========  ======  ===========  ==========================
+synth1     synthesis    not run    not run   not run      n/a       n/a     8,621        ``UPPER_ENTRIES`` = 10
+synth2     synthesis    not run    not run   not run      n/a       n/a     7,978        size correction
+place1     placement    +0.5       0         not read     n/a       n/a     not read     fold keys at acceptance
+place3     placement    -2.5       -4.7      +8.4         n/a       n/a     21,721 (1)   late hint select
+place4     placement    +8.1       0         +9.0         n/a       n/a     21,791 (1)   trial netlist accepted
+scan1      placement    +2.5       0         +10.1        n/a       n/a     49.7% (2)    scan chains accepted
+cts1       clock tree   -22.6      -22.6     +13.7        n/a       n/a     not read     shift hold to repair
+route1     groute       +5.4       not read  not read     0         n/a     not read     detailed route started
+place5     placement    +2.5       0         +1.2         n/a       n/a     not read     placed with scan
+cts2       clock tree   +10.2      0         +15.0        n/a       n/a     23,195 (1)   tree accepted
+route2     route        +5.1 (3)   not read  not read     0         lost    not read     fill of every flavour
+route3     route        -30.0 (4)  -2,121    -7.1         0         0       23,198 (1)   routed layout
+eco1       ECO          +5.4 (3)   not read  +10.3 (3)    0         2.0 M   not read     ECO lost the routing
+signoff1   sign-off     -30.0      -2,119    -7.1         n/a       0 (5)   10,266 (6)   first full sign-off run
+signoff2   sign-off     -30.0      -2,119    -7.1         n/a       0 (5)   10,266 (6)   SIGNOFF OPEN, recorded
+next1      clock tree   +11.3      0         +14.6        n/a       n/a     23,197 (1)   frozen RTL placed
+outline1   clock tree   0 (7)      0         not read     n/a       n/a     22,596 (1)   53% outline, hold margins
+cts3       clock tree   0 (7)      0         not read     n/a       n/a     22,789 (1)   stopped for the replay change
+close1     ECO, final   +4.4       0         +9.8         0         0       23,483 (1)   closure layout
+signoff3   sign-off     +4.4       0         +9.8         n/a       0 (5)   10,560 (6)   SIGNOFF FAIL: ir, rtl
+eco2       ECO          +10.0 (8)  0         +10.3 (8)    n/a       n/a     not read     route needs ~25 GB
+grid1      trial        n/a        n/a       n/a          n/a       n/a     n/a          M7 at 10.8 um: VDD 1.83%
+rtl1       synthesis    not run    not run   not run      n/a       n/a     not read     no FSM recoding: rtl pass
+grid2      trial        n/a        n/a       n/a          n/a       n/a     n/a          VSS top rail: grid halo 1.8
+release1   full flow    +6.4       0         +10.2        0         554     23,504 (1)   release 1.0 layout (9)
+signoff4   sign-off     +6.4       0         +10.2        n/a       0 (5)   10,580 (6)   FAIL: VSS drop 3.39%
+signoff5   sign-off     +6.4       0         +10.2        n/a       0 (5)   10,580 (6)   SIGNOFF OPEN: ir (VSS)
+spine1     trial        n/a        n/a       n/a          n/a       n/a     n/a          spine off M2 under macros
+release2   full flow    +2.5       0         +9.9         0         181     23,506 (1)   release layout (9)
+signoff6   sign-off     +2.5       0         +9.9         n/a       0 (5)   10,584 (6)   FAIL: rebuilt, stale row
+signoff7   sign-off     +2.5       0         +9.9         n/a       0 (5)   10,584 (6)   FAIL: stale pwc:ir row
+signoff8   sign-off     +2.5       0         +9.9         n/a       0 (5)   10,584 (6)   SIGNOFF PASS
+detA       groute       +5.4       0         +8.4 (3)     0         n/a     not read     runs part at the mirroring
+t1         trial        n/a        n/a       n/a          n/a       0 (10)  n/a          ECO route in a new session
+r0         full flow    +0.5       0         +7.9         0         0 (9)   23,477 (1)   release 1.0.1 views
+r0b        route        +5.3 (3)   0         +10.0 (3)    0         0       not read     equal to r0 to route
+fp11       floorplan    not run    not run   not run      n/a       n/a     22,269 (11)  1.1 die over the limit
+l11        groute       +5.4 (3)   0         +10.1 (3)    0         n/a     not read     1.1 reaches groute
+l12        groute       +5.4 (3)   0         +10.0 (3)    0         n/a     not read     reservation registered
+l13        groute       +5.8 (3)   0         +10.0 (3)    0         n/a     not read     one-hot head requests
+l14        groute       +6.6 (3)   0         +10.0 (3)    0         n/a     not read     macro inputs from +34.8
+a101       full flow    +0.5       0         +7.9         0         0 (9)   23,477 (1)   1.0.1: PASS, exit 0
+b101       full flow    running    running   running      running   n/a     not read     second clean run of 1.0.1
+=========  ===========  =========  ========  ===========  ========  ======  ===========  ==========================
 
 (1) Cells, taps and macros together, from the placement report.
 
@@ -114,4 +116,6 @@ runs ``signoff4`` and ``signoff5`` in ``release1.rst``, and ``release2`` with ``
 ``release2.rst``. ``detA``, ``t1``, ``r0`` and ``r0b`` are recorded in ``repeat1.rst``. ``fp11`` is ``make floorplan
 THREADS=8`` in a clean clone of release 1.1's merge commit, read for the pending row on the die, and ``l11`` is
 ``make global_route THREADS=6`` in a clean clone of ``7a780ad`` (release 1.1's RTL): placement at 51.4%, setup -35.7 ps
-after the tree's last legalization, and at global route no overflow, setup +5.4 ps and hold +10.1 ps over SS and FF.
+after the tree's last legalization, and at global route no overflow, setup +5.4 ps and hold +10.1 ps over SS and FF. ``l12`` to
+``l14`` are recorded in ``cycle1.rst``, and ``a101`` and ``b101``, the two clean runs of release 1.0.1, in
+``release101.rst``.
