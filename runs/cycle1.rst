@@ -77,7 +77,10 @@ The head's bank bits ``a_hash[2:0]`` have no load left and synthesis removes the
 the scan capture check's states. ``flow/scan_capture.tcl`` now loads ``a_request`` with the head's bank, clears it in
 the write state, clears the tested bank's ``reserved`` and loads only ``a_hash[8:3]``. With ``l14``'s global route
 database written as a netlist without its physical cells, ``make scan_capture`` passed, all four banks (24 min).
-A first edit that still loaded ``a_hash[2:0]`` failed there on the twelve missing bits.
+A first edit that still loaded ``a_hash[2:0]`` failed there on the twelve missing bits. On the same netlist ``xcheck``
+passed (no control output unknown after the resets, 19 of 19), and ``bist_defects`` passed its nine cases, each
+macro's defect setting only its own fail bit, with the BIST mode reaching the banks' reservation through
+``bist_mode_next``.
 
 Bench
 -----
