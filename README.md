@@ -81,8 +81,8 @@ are those of commit `3d40817`; `views/` now holds those of run `r0` (release 1.0
 
 To rebuild, run `make signoff THREADS=8` in a clean checkout: it builds the layout and the views, then runs the
 sign-off command with `--record` and our own checks beside it (in release 1.1's flow; the commits of release 1.0 and
-1.0.1 run them after it, one at a time). At 8 threads `release2` took 3 h 27 min to the views, and then about 25
-minutes for the sign-off command and 50 for our own checks, at a peak of 30 GB. A layout from a changed flow also
+1.0.1 run them after it, one at a time). At 8 threads `a101` took 2 h 28 min to the views, 23 min for the sign-off
+command and 35 min for our own checks, 3 h 25 min in all, at a peak of 30 GB. A layout from a changed flow also
 changes the timing models by a few percent, so its first sign-off run fails `rebuilt` until `make views` is
 committed.
 
@@ -128,8 +128,9 @@ routed yet.
 
 ## Changes after freeze
 
-The RTL was frozen with the first full pass. Two changes came after it, each called for by a routed run and each
-read by a design review (the last section of the design review note):
+The RTL was frozen with the first full pass. Release 1.1's changes are in its own section above, each with its
+record in `runs/`. In release 1.0 two changes came after the freeze, each called for by a routed run and each read by
+a design review (the last section of the design review note):
 
 - Each bank keeps its own registered copy of the invalidation key and of the sweep write cycle, so the sweep compare
   and row merge read only local registers. The path from the central key into the macros' write data missed setup by
