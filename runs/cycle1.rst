@@ -5,7 +5,7 @@ Release 1.0's worst path at SS, bank 7's read data into its write data, is gone 
 H1 and H2). The first run of release 1.1's flow to the global route, ``l11``, had 5.4 ps of setup over SS and FF, and
 six macro inputs under 20 ps, all of them bank addresses. Those paths are the cycle-1 path of design review H4: a port
 head's bank, the scheduler's grant, the bank's row select, the bank's address select and the BIST select into
-``addr_in``. The issue asks for 20 ps or more at SS on every macro path, so we took that path apart in three steps,
+``addr_in``. We aim at 20 ps or more at SS on every macro path, so we took that path apart in three steps,
 each measured with the flow to the global route at 4 threads in a build of its own.
 
 The RTL changes are the same cycle for cycle at the ports. The bench's logs of every test match ``0c78a96``'s line for
