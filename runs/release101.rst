@@ -11,7 +11,9 @@ Stage times
 -----------
 
 Times are UTC of the day, from the stages' output files. Trials of release 1.1 to the global route (``l12`` to
-``l14``) and a CI run shared the machine with ``a101`` up to its views, at 4 to 8 threads.
+``l14``) and a CI run shared the machine with ``a101`` up to its views, at 4 to 8 threads, and two own checks of
+release 1.1 on a global-route netlist ran beside ``b101``'s detailed route. The machine's memory peaked at 33.1 GB,
+in ``a101``'s detailed route.
 
 =================  ==========  =======  ==========  =======  ==========================================================
 stage              ``a101``    time     ``b101``    time     notes
@@ -23,15 +25,15 @@ global placement   02:38       4 min    05:13       5.5 min
 placement          02:38       1 min    05:14       1 min
 clock tree         02:51       13 min   05:27       13 min   setup +6.8 ps, hold +15.0 ps over SS and FF
 global route       02:55       4 min    05:31       4 min    no overflow, setup +5.3 ps, hold +10.0 ps
-detailed route     04:01       66 min   running              36,196, 6,513, 5,376, 153, 7, 0 violations
-ECO repair         04:08       7 min                         func setup -15.5 to +10.9 ps, hold -1.4 to +10.0 ps; shift
+detailed route     04:01       66 min   06:36       65 min   36,196, 6,513, 5,376, 153, 7, 0 violations
+ECO repair         04:08       7 min    06:43       7 min    func setup -15.5 to +10.9 ps, hold -1.4 to +10.0 ps; shift
                                                              hold -0.3 to +10.1 ps; 137 and 43 nets on changed cells
-ECO route          04:38       30 min                        824, 126, 110, 0 violations, one session
-final, GDS         04:39       1.5 min
-final reports      04:53       14 min
-hand-off views     05:00       7 min
-sign-off command   05:23       23 min                        SIGNOFF PASS, 29 passed
-own checks         05:57       35 min                        all eight pass
+ECO route          04:38       30 min   07:12       29 min   824, 126, 110, 0 violations, one session
+final, GDS         04:39       1.5 min  07:13       1.5 min
+final reports      04:53       14 min   07:27       14 min
+hand-off views     05:00       7 min    07:34       7 min
+sign-off command   05:23       23 min   07:57       23 min   SIGNOFF PASS, 29 passed
+own checks         05:57       35 min   08:34       37 min   all eight pass
 =================  ==========  =======  ==========  =======  ==========================================================
 
 Equal results
@@ -45,18 +47,22 @@ We compared every file that the two runs wrote into ``build/pwc`` with ``cmp``, 
   those of ``r0``, whose ECO was resumed on a later commit with the same scripts.
 - The SPEF files differ only in their ``*DATE`` line.
 - ``final.odb``: SHA-256 ``21a770c07a426588fea218d86fd75d697d05f451b0ef5d52aacbc4da6e6d7042`` in ``a101``,
-  to come in ``b101``.
+  the same in ``b101``.
 - ``final.gds`` (dates cleared by the flow): SHA-256
-  ``21390bea5b048d0b88007ecac82f5336b72ee56d460cae72dcc1e0ef0ef7bcd4`` in ``a101``, to come in ``b101``.
-- The stage reports and the router's pass counts are the same in both. ``b101`` was in its detailed route when this was written; every file it had written by then, up to the global route database, equals ``a101``'s.
+  ``21390bea5b048d0b88007ecac82f5336b72ee56d460cae72dcc1e0ef0ef7bcd4`` in ``a101``, the same in ``b101``.
+- The stage reports and the router's pass counts are the same in both, apart from the global router's run time
+  line. The hand-off views are equal too, and so is ``runs/signoff.csv`` as each run's sign-off command wrote it. Of
+  the sign-off command's figures only the bench's simulation time differs, and the own checks printed the same
+  lines.
 
 Sign-off
 --------
 
 The sign-off command inside ``make signoff`` (``signoff run signoff/pwc.toml -j 8 --record``) ended **SIGNOFF PASS
-pwc: 29 passed** in ``a101``, with ``rebuilt`` passing 4 of 4 against the views of ``05c0bf1``. ``b101`` has not reached it yet.
+pwc: 29 passed** in ``a101``, with ``rebuilt`` passing 4 of 4 against the views of ``05c0bf1``. ``b101``'s ended the
+same way.
 
-Its figures, the same in both runs where ``b101`` has reached them:
+Its figures, the same in both runs:
 
 =============================  ===============  ===============  ===============  ===============
 mode                           setup at SS      setup at FF      hold at SS       hold at FF
@@ -76,7 +82,7 @@ shift                          +466.8 ps        +590.4 ps        +8.5 ps        
 Own checks
 ----------
 
-``make signoff`` ran its own checks after the sign-off command, one at a time.
+``make signoff`` ran its own checks after the sign-off command, one at a time, in both runs.
 
 ================  =======  ===================================================================================
 check             result   figures in ``a101``
@@ -93,7 +99,9 @@ bist_defects      pass     nine macros, one defect each, only the macro's own fa
 scan_capture      pass     banks 0, 3, 4 and 7, write, read and response captured through the chains
 ================  =======  ===================================================================================
 
-``make signoff`` exited with status 0 in ``a101`` at 05:57:19, 3 h 25 min after its start.
+``make signoff`` exited with status 0 in ``a101`` at 05:57:19, 3 h 25 min after its start. In ``b101`` every own
+check passed with the same figures, and ``make signoff`` exited with status 0 at 08:34:11, 3 h 28 min after its
+start.
 
 Against release2
 ----------------

@@ -50,7 +50,7 @@ l12        groute       +5.4 (3)   0         +10.0 (3)    0         n/a     not 
 l13        groute       +5.8 (3)   0         +10.0 (3)    0         n/a     not read     one-hot head requests
 l14        groute       +6.6 (3)   0         +10.0 (3)    0         n/a     not read     macro inputs from +34.8
 a101       full flow    +0.5       0         +7.9         0         0 (9)   23,477 (1)   1.0.1: PASS, exit 0
-b101       full flow    running    running   running      running   n/a     not read     second clean run of 1.0.1
+b101       full flow    +0.5       0         +7.9         0         0 (9)   23,477 (1)   equal to a101: PASS, exit 0
 =========  ===========  =========  ========  ===========  ========  ======  ===========  ==========================
 
 (1) Cells, taps and macros together, from the placement report.

@@ -7,13 +7,14 @@ invalidation removes a pointer that it used. Level-0 pointers live in a fully as
 level-2 pointers in eight 64x256 SRAM banks, and per-identifier sharing hints in a 256x32 SRAM written over AHB-Lite.
 MBIST for all nine macros runs from an IEEE 1149.1 TAP.
 
-<img src="runs/r0/layout.png" alt="placed cells and macros of the final layout of release 1.0.1, runs r0 and a101" width="640">
+<img src="runs/r0/layout.png" alt="placed cells and macros of the final layout of release 1.0.1, runs r0, a101 and b101" width="640">
 
 The block is **signed off** as release 1.0. Release 1.0 is the layout of run `release2`, one uninterrupted
 `make signoff` in a clean checkout of `940ef77`, and its sign-off run `signoff8` ends **SIGNOFF PASS** with 29 checks
 passed. Every own check of `make signoff` passes on the same layout. Its one pending row was the cell count, 72,026
 after synthesis against the requirements' estimate of about 50,000, which no check fails. `signoff/pending` now
-holds release 1.1's rows.
+holds release 1.1's rows. Release 1.0.1, the same RTL on a flow that repeats, is signed off as well, on two clean
+runs with equal layouts.
 
 A second clean `make signoff` of the same flow built another layout. The mirroring after placement and after the
 clock tree took its cells in an order of memory addresses, one cell's orientation renamed three hold buffers, and
@@ -23,8 +24,9 @@ flow that repeats, at commit `05c0bf1` with the views of run `r0`:
 - Run `a101`, one uninterrupted `make signoff THREADS=8` in a clean clone of `05c0bf1`, ended **SIGNOFF PASS** with 29
   checks passed, every own check passing and exit status 0. Every database that it wrote equals `r0`'s byte for
   byte, and its GDS has the SHA-256 `21390bea5b048d0b...` (`runs/release101.rst`).
-- The second clean run, `b101`, started at 05:05 in a clone and build folder of its own. It was in its detailed
-  route when this was written, and every database that it had written by then equalled `a101`'s.
+- The second, `b101`, one uninterrupted `make signoff THREADS=8` in another clean clone with a build folder of its
+  own, ended the same way: SIGNOFF PASS, every own check passing and exit status 0. Every file that it wrote equals
+  `a101`'s byte for byte, the final database and the GDS included, apart from the date line of its parasitics.
 - The flow has no mirroring after placement or the tree, the ECO extracts again before its shift session, and the ECO
   route runs in one session. The router's own count after the ECO route is 0, where `release2`'s kept 181.
 
@@ -33,29 +35,31 @@ run has built yet. `make signoff` on them builds release 1.1.
 
 ## Targets and results
 
-Figures are from release 1.0.1's run `a101` and its sign-off command, unless the row names another run. `a101` is one
-uninterrupted `make signoff THREADS=8` in a clean clone of `05c0bf1`. Release 1.0's figures (`release2`, `signoff8`) stay in the run table (`runs/runs.rst`) and in `runs/release2.rst`.
+Figures are from release 1.0.1's run `a101` and its sign-off command, unless the row names another run.
+`a101` and `b101` are each one uninterrupted `make signoff THREADS=8` in a clean clone of `05c0bf1`, and their
+layouts are equal byte for byte. Release 1.0's figures (`release2`, `signoff8`) stay in the run table
+(`runs/runs.rst`) and in `runs/release2.rst`.
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| core clock | 850 MHz at SS, 3% uncertainty, 5% OCV | func and mbist: +0.5 ps at SS, +235.3 ps at FF; shift: +466.8 ps at SS, +590.4 ps at FF; TNS 0 | a101 |
-| hold | 8 ps uncertainty | every mode: +8.5 ps at SS, +7.9 ps at FF | a101 |
-| slew, capacitance | Liberty's limits | no pin over its limit at SS, TT or FF | a101 |
+| core clock | 850 MHz at SS, 3% uncertainty, 5% OCV | func and mbist: +0.5 ps at SS, +235.3 ps at FF; shift: +466.8 ps at SS, +590.4 ps at FF; TNS 0 | a101, b101 |
+| hold | 8 ps uncertainty | every mode: +8.5 ps at SS, +7.9 ps at FF | a101, b101 |
+| slew, capacitance | Liberty's limits | no pin over its limit at SS, TT or FF | a101, b101 |
 | lookups per cycle, sustained | at least 2.5 on average over random bases | 2.714 over 128 draws, worst draw 1.149. Release 1.1's RTL: 3.202, worst 2.979; on a second seed 3.200, worst 3.010 | bench3, a101; hash1, hash2 |
-| lookups per cycle, peak | at least 4.0 | 4.0 | a101 |
-| hit latency | at most 6 cycles | 5 | a101 |
-| replay latency | at most 1 cycle | 1 | a101 |
-| invalidation by identifier | at most 136 cycles | 129 | a101 |
-| MBIST | at most 10,000 core cycles, pass/fail per macro | 5,123; each of 27 defects sets only its macro's bit on the RTL, and nine of them on the routed netlist (own check `bist_defects`) | a101, test1 |
+| lookups per cycle, peak | at least 4.0 | 4.0 | a101, b101 |
+| hit latency | at most 6 cycles | 5 | a101, b101 |
+| replay latency | at most 1 cycle | 1 | a101, b101 |
+| invalidation by identifier | at most 136 cycles | 129 | a101, b101 |
+| MBIST | at most 10,000 core cycles, pass/fail per macro | 5,123; each of 27 defects sets only its macro's bit on the RTL, and nine of them on the routed netlist (own check `bist_defects`) | a101, b101, test1 |
 | cells | about 50,000 | 72,026 after synthesis at `UPPER_ENTRIES` = 10 (over the estimate); release 1.1's RTL 75,861 | a101; l14 |
-| outline | 4:1 at 53% | core 420.12 x 105.03 um, 53.2% after routing; die 46,413 um2 | a101 |
-| SLVT share | at most 35% | 3.6% of 74,818 cells | a101 |
-| scan | twelve chains within 2%, lockups | 12 chains of 890 or 891 flops (spread 0.11%), 6 lockups, shift simulation through all chains passes; scan capture through banks 0, 3, 4 and 7 passes | a101 |
-| routing | M2 to M7, clean | no overflow; sign-off's routing check counts `router_violations` 0, no short and no open, and the router's own count after the ECO route is 0 | a101 |
-| static IR drop | 3% at 1.25 times the larger workload (2.4% at the workload) | VDD 1.83% (12.8 mV), VSS 1.40% (9.8 mV) at the lookup workload; VDD 1.83%, VSS 1.42% with all macros under BIST (own check `ir_bist`, 77.2 mW) | a101 |
-| clock leads of the macros | within 15 ps of each macro's aim | 31.7 to 91.5 ps, widest drift 14.4 ps (own check `final_clocks`) | a101 |
-| power | | 84.8 mW on the workload run | a101 |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS: 29 checks pass | a101 |
+| outline | 4:1 at 53% | core 420.12 x 105.03 um, 53.2% after routing; die 46,413 um2 | a101, b101 |
+| SLVT share | at most 35% | 3.6% of 74,818 cells | a101, b101 |
+| scan | twelve chains within 2%, lockups | 12 chains of 890 or 891 flops (spread 0.11%), 6 lockups, shift simulation through all chains passes; scan capture through banks 0, 3, 4 and 7 passes | a101, b101 |
+| routing | M2 to M7, clean | no overflow; sign-off's routing check counts `router_violations` 0, no short and no open, and the router's own count after the ECO route is 0 | a101, b101 |
+| static IR drop | 3% at 1.25 times the larger workload (2.4% at the workload) | VDD 1.83% (12.8 mV), VSS 1.40% (9.8 mV) at the lookup workload; VDD 1.83%, VSS 1.42% with all macros under BIST (own check `ir_bist`, 77.2 mW) | a101, b101 |
+| clock leads of the macros | within 15 ps of each macro's aim | 31.7 to 91.5 ps, widest drift 14.4 ps (own check `final_clocks`) | a101, b101 |
+| power | | 84.8 mW on the workload run | a101, b101 |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS: 29 checks pass | a101, b101 |
 
 The table of runs is `runs/runs.rst`. The runs of release 1.0.1 are recorded in `runs/release101.rst`, release 1.0's
 in `runs/release2.rst` (the earlier `release1` in `runs/release1.rst`), the closure runs and trials in
@@ -89,7 +93,7 @@ committed.
 | release | commit | command in a clean clone | state |
 |---|---|---|---|
 | 1.0 | `be074a9` | `git checkout be074a9 && make signoff THREADS=8` | signed off on `release2` (`signoff8`); a clean rebuild gives another layout, see `runs/repeat1.rst` |
-| 1.0.1 | `05c0bf1` | `git checkout 05c0bf1 && make signoff THREADS=8` | signed off on `a101` (SIGNOFF PASS, exit status 0); the second clean run `b101` was running when this was written |
+| 1.0.1 | `05c0bf1` | `git checkout 05c0bf1 && make signoff THREADS=8` | signed off on `a101` and `b101`, two clean runs with equal layouts, each SIGNOFF PASS with exit status 0 |
 
 ## Release 1.1
 
@@ -208,7 +212,6 @@ Every miss stands in `signoff/pending` with its figure and cause. Beside them:
 - Release 1.0's sustained figure is an average. A third of the random draws fall below 2.5 (worst 1.149), because the
   level-2 bank hash is linear in the region index and each bank replaces by one toggle. Release 1.1's RTL fixes both
   (worst draw 2.979) but has no layout yet.
-- Release 1.0.1's second clean run, `b101`, had not finished when this was written.
 - Three mutants survive: two in the bank's fill arbitration that no input sequence reaches, and one in the walk slots
   that only adds replays, which the specification allows (`runs/bench.rst`, mut1 and mut2).
 - No ATPG tool is installed, so stuck-at coverage is not measured. The chain shift and the scan capture through four
