@@ -3,11 +3,15 @@
 # fault, where it must fail.
 
 FORMAL_BUILD := build/formal
-FORMAL_PROOFS := bank_reserved mbist_mode port_request sched_lookup
+FORMAL_PROOFS := bank_reserved mbist_mode port_request sched_lookup mbist_start mbist_wait tap_start tap_reset
 FORMAL_FAULT_bank_reserved := rtl/pwc_bank.v|s/wire age_limit_next = ~age_clear \& /wire age_limit_next = /
 FORMAL_FAULT_mbist_mode := rtl/pwc_mbist.v|s/(bist_mode \& (phase != PHASE_FINISH))/bist_mode/
 FORMAL_FAULT_sched_lookup := rtl/pwc_sched.v|s/assign lookup_valid\[b\] = available \& (|request);/assign lookup_valid[b] = available;/
 FORMAL_FAULT_port_request := rtl/pwc_port.v|s/a_request <= a_request \& {8{~inval_pulse}};/a_request <= a_request;/
+FORMAL_FAULT_mbist_start := rtl/pwc_mbist.v|s/run_sync \& ~run_seen;/run_sync \& ~run_seen \& ~abort_sync;/
+FORMAL_FAULT_mbist_wait := rtl/pwc_mbist.v|s/if (waited \& abort_sync)/if (abort_sync)/
+FORMAL_FAULT_tap_start := rtl/pwc_tap.v|s/(~mbist_start \& ~dr_shift\[1\])/(~mbist_start)/
+FORMAL_FAULT_tap_reset := rtl/pwc_tap.v|s/end else if (state != TEST_LOGIC_RESET) begin/end else begin/
 
 .PHONY: formal
 
@@ -20,17 +24,26 @@ formal:
 	    mbist_mode) fault='$(FORMAL_FAULT_mbist_mode)' ;; \
 	    port_request) fault='$(FORMAL_FAULT_port_request)' ;; \
 	    sched_lookup) fault='$(FORMAL_FAULT_sched_lookup)' ;; \
+	    mbist_start) fault='$(FORMAL_FAULT_mbist_start)' ;; \
+	    mbist_wait) fault='$(FORMAL_FAULT_mbist_wait)' ;; \
+	    tap_start) fault='$(FORMAL_FAULT_tap_start)' ;; \
+	    tap_reset) fault='$(FORMAL_FAULT_tap_reset)' ;; \
+	  esac; \
+	  case $$proof in \
+	    mbist_start | mbist_wait) script=mbist_crossing ;; \
+	    tap_start | tap_reset) script=tap ;; \
+	    *) script=$$proof ;; \
 	  esac; \
 	  source=$${fault%%|*}; \
 	  sed "$${fault#*|}" $$source > $(FORMAL_BUILD)/src/$$(basename $$source); \
 	  if cmp -s $$source $(FORMAL_BUILD)/src/$$(basename $$source); then \
 	    echo "formal $$proof: FAIL, the fault did not change $$source"; exit 1; \
 	  fi; \
-	  timeout 600 sby -f -d $(FORMAL_BUILD)/$$proof tb/formal/$$proof.sby prove > $(FORMAL_BUILD)/$$proof.log 2>&1; \
+	  timeout 600 sby -f -d $(FORMAL_BUILD)/$$proof tb/formal/$$script.sby prove > $(FORMAL_BUILD)/$$proof.log 2>&1; \
 	  if ! grep -q 'DONE (PASS, rc=0)' $(FORMAL_BUILD)/$$proof.log; then \
 	    echo "formal $$proof: FAIL, see $(FORMAL_BUILD)/$$proof.log"; exit 1; \
 	  fi; \
-	  timeout 600 sby -f -d $(FORMAL_BUILD)/$${proof}_fault tb/formal/$$proof.sby bad > $(FORMAL_BUILD)/$${proof}_fault.log 2>&1; \
+	  timeout 600 sby -f -d $(FORMAL_BUILD)/$${proof}_fault tb/formal/$$script.sby bad > $(FORMAL_BUILD)/$${proof}_fault.log 2>&1; \
 	  if ! grep -q 'DONE (FAIL, rc=2)' $(FORMAL_BUILD)/$${proof}_fault.log; then \
 	    echo "formal $$proof: FAIL, the faulty copy was not caught, see $(FORMAL_BUILD)/$${proof}_fault.log"; exit 1; \
 	  fi; \
