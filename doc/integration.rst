@@ -62,8 +62,11 @@ port          frequency  period     uncertainty    domain                   mean
 ``tck``       50 MHz     20,000 ps  600 ps, 8 ps   TAP                      361.8 / 266.4 / 211.0 ps
 ============  =========  =========  =============  =======================  ========================
 
-- The three clocks are mutually asynchronous. Every crossing is synchronized inside the block, so the top needs no
-  relation between them and no clock groups.
+- The three clocks are mutually asynchronous, and each runs at most at its rated frequency. Every crossing is
+  synchronized inside the block and the top needs no clock groups, but two relations must hold. ``ahb_clk`` runs at a
+  third of the ``core_clk`` frequency or faster, so that a request raised before a core reset has fallen before the
+  core takes requests again (specification, Clocks and crossings). ``tck`` runs at half the ``core_clk`` frequency or
+  slower, which the MBIST start's proof assumes.
 - The mean register arrival is the block's insertion delay from its clock pin, taken from the header of each timing
   model (views of ``release2``, no driver on the clock pin). The port budgets count from it. For a rising ``core_clk``
   the model's clock tree arcs span 265.2 to 388.0 ps at SS.

@@ -3,7 +3,7 @@ Methone-PWC interface
 
 This note specifies what is seen at the ports and registers of ``pwc``, fully enough to verify from. Cycles are
 ``core_clk`` cycles unless a port belongs to ``ahb_clk`` or ``tck``. A transfer is accepted in the cycle in which valid
-and ready are both high. Every ready is a register, so no output depends combinationally on an input of the same port.
+and ready are both high. Until it is accepted, a request may be withdrawn or changed. Every ready is a register, so no output depends combinationally on an input of the same port.
 
 Ports
 -----
@@ -103,11 +103,19 @@ Lookups and responses
 - The bank and row of a level-1 or level-2 entry come from the bank hash of the specification (Bank hash). A fill
   whose key is in neither way of its row and finds no free way replaces one entry (Requests that meet on one
   resource).
-- A level-0 fill accepted in cycle a is written at the end of a+2, and lookups accepted from a+2 on see it. A bank
-  fill accepted in cycle a is written at the end of a+5 at the earliest. A lookup accepted up to a+3 sees the old row.
-  With no other fill waiting for that bank, no AHB access to the hint store and no invalidation, the write comes by
-  the end of a+14 and later lookups see the new row. Between those cycles the order of the lookup and the fill is
-  free. An AHB access to the hint store adds one cycle.
+- A level-0 fill accepted in cycle a is written at the end of a+2, and lookups accepted from a+2 on see it, when no
+  earlier fill waits in the fill pipeline for a bank whose fill unit already holds two fills.
+- A bank fill accepted in cycle a is written at the end of a+5 at the earliest. A lookup accepted up to a+3 that meets
+  no bank conflict sees the old row. A lookup that waits reads the row in its grant cycle, four cycles before its
+  response. With no other fill waiting for that bank, no AHB access to the hint store, no invalidation and no earlier
+  fill waiting in the fill pipeline for a bank whose fill unit already holds two fills, the write comes by the end of
+  a+14 and later lookups see the new row. Between those cycles the order of the lookup and the fill is free. An AHB
+  access to the hint store adds one cycle.
+- A fill unit's read and write each wait at most 4 cycles for a free bank cycle and then reserve the bank, so a unit
+  writes a fill at most 12 cycles after taking it, as from a+2 to a+14 above. A fill that waits in the pipeline for a
+  bank whose unit holds two fills leaves when that unit writes its first fill. At most two fills (stage F2 and the
+  queue head) stand ahead of a fill just accepted, so without AHB access to the hint store and invalidation a level-0
+  fill is written by the end of a+26, and a bank fill by the end of a+38 when no other fill is for its bank.
 
 Walker rules
 ------------
@@ -181,6 +189,8 @@ walk slot, fill and invalidation        a fill accepted in or before t is droppe
 walk slot, lookup and fill              not allowed by the walker rules
 hint word, fill read and AHB write      the AHB access wins the cycle; the fill reads in the next cycle and sees
                                         the new word
+fill pipeline, a fill whose bank's      every later fill waits behind it
+unit holds two fills
 maintenance and lookups, fills          as the table above, in every pipeline cycle of the lookup or fill
 ======================================  ======================================================================
 
@@ -209,14 +219,19 @@ AHB-Lite registers
 Only aligned 32-bit accesses are legal. A transfer with another ``ahb_hsize`` or with ``ahb_haddr[1:0]`` not zero gets
 a two-cycle ERROR response and has no effect. While the core domain is in reset every transfer gets ERROR. A hint-word
 access waits (``ahb_hreadyout`` low) while the hint store is being cleared after a core reset or a BIST run, and the
-other registers answer at once, so that STATUS shows the init. Unmapped addresses read as zero and ignore writes. A hint
-access takes 8 to 9 ``ahb_clk`` cycles and a register access 7 to 8, because each crosses into the core domain and back.
+other registers answer at once, so that STATUS shows the init. Unmapped addresses read as zero, ignore writes and
+answer as the registers do. A hint access takes 8 to 9 ``ahb_clk`` cycles and a register access 7 to 8, because each
+crosses into the core domain and back. These counts run from the address phase to the cycle in which
+``ahb_hreadyout`` is high. An access whose address phase comes in the cycle in which the previous transfer completes,
+or in the next cycle, takes up to two cycles more.
 
 The AHB slave's response logic has no reset of its own, so a transfer that is in its data phase when a reset of either
 side acts still ends with a proper two-cycle ERROR. The AHB slave leaves its reset three ``ahb_clk`` cycles after
 ``ahb_rst_n`` rises (two synchronizer stages and the
 stage that lowers the readies). A transfer whose address phase falls in the reset or in those three cycles gets ERROR,
 and the first transfer after them completes normally. ``ahb_hreadyout`` is high while the slave is idle, in reset too.
+At power-up the slave's state is undefined until the synchronized reset acts, so ``ahb_hreadyout`` and ``ahb_hresp``
+may show the end of a two-cycle ERROR up to edge 3 of the AHB reset.
 
 A reset of one side in the middle of a transfer ends it as follows. The held address, data and read words have no
 reset, so no side ever captures a mix.
@@ -236,7 +251,8 @@ acknowledge falling                            already OKAY                     
 If the AHB side is reset while the core side holds a request, for example a hint access waiting for the clear after
 a core reset, the core side finishes that request without an acknowledge and takes no new request until it has. The
 next transfer's request is then taken with its own held words. The core side takes no new request for 15 core cycles
-after its reset ends. Without that window a write that the master
+after its reset ends, which covers a request raised before the reset as long as ``ahb_clk`` runs at a third of the
+``core_clk`` frequency or faster (specification, Clocks and crossings). Without that window a write that the master
 was told had failed could land after the init clear of a short core reset. A new request always waits until the core
 side has finished the previous one, so a response is never paired with the wrong request.
 
@@ -244,8 +260,10 @@ side has finished the previous one, so a response is never paired with the wrong
 address        name    type  contents
 =============  ======  ====  ==========================================================================
 0x000-0x3FC    HINT    rw    hint words 0 to 255, word address ``haddr[9:2]``
-0x400          STATUS  ro    bit 0 init done, bit 1 sweep running, bit 2 BIST running
-0x404          PARERR  rw    bits 15:0 parity errors seen by lookups, saturating; any write clears it
+0x400          STATUS  ro    bit 0 init done, bit 1 sweep running, also while an init writes the bank rows
+                             (its first 64 cycles), bit 2 BIST running; bits 31:3 read as zero
+0x404          PARERR  rw    bits 15:0 parity errors seen by lookups, saturating; any write clears it; bits
+                             31:16 read as zero
 0x408          ID      ro    0x50570001
 =============  ======  ====  ==========================================================================
 
@@ -259,7 +277,8 @@ of ``tck``.
 instruction   code    DR length  data register
 ============  ======  =========  ===================================================================================
 IDCODE        0x1     32         0x0B5C1001
-MBIST_CTRL    0x8     2          bit 0 start, bit 1 abort (levels held in ``tck``; a run starts on start's rise)
+MBIST_CTRL    0x8     2          bit 0 start, bit 1 abort (levels held in ``tck``; a run starts when an update
+                                 raises start with abort 0)
 MBIST_STATUS  0x9     28         bits 8:0 fail per macro (0 to 7 banks, 8 hint), 9 pass, 10 done, 11 running,
                                  27:12 core cycles of the last run with the BIST mux selected
 BYPASS        0xF     1          every other code selects BYPASS too
@@ -279,6 +298,9 @@ MBIST against resets and traffic:
   level that is still held high is not a new start. Software writes start 0 and then 1 to run again.
 - A BIST started during the init that follows a core reset takes the macros once the init's row writes are done. The
   init runs again after BIST, and the all-ones replay and the ``mnt_done`` that the reset owes come at its end.
+- A started run first waits, with every ready low, until traffic and any sweep have drained. STATUS bit 2 and the wait
+  of hint accesses begin when it takes the macros. A hint access made before that is performed and then cleared by the
+  init after the run. STATUS bit 0 falls when the run takes the macros and rises at the end of that init.
 - An AHB hint access during BIST waits until BIST and the clear that follows it end, about 5,400 core cycles. Register
   accesses answer at once.
 - A reset of the TAP alone does not stop a running BIST.

@@ -156,7 +156,8 @@ Fills
   fill, which then waits one cycle.
 - Level 0 goes to the upper array at the end of the cycle after the hint read. It rewrites the entry with the same key
   (tag, VMID, ASID field, shared), else the lowest free entry, else the round-robin victim, so concurrent walks of one
-  region leave one copy. When a search hits two entries (a shared and a private entry of one region), the lower index
+  region leave one copy. The victim starts at entry 0 after a core reset and moves on by one entry after each fill
+  that replaces it. When a search hits two entries (a shared and a private entry of one region), the lower index
   wins.
 - Levels 1 and 2 go to the fill unit of bank hash(VA, level), which holds one fill in progress and one waiting. The
   unit reads the row in a cycle in which no lookup uses the bank, merges the entry in the next cycle into the way with
@@ -165,7 +166,8 @@ Fills
   mask. A read or write that has waited 4 cycles reserves the bank for one cycle, so the scheduler holds that bank's
   lookups back and the fill goes. The waiting fill reads the row after the first one's write, so it merges into the
   written row. A lookup that reads the row between a fill's read and its write sees the old row. The pipeline waits
-  only when the target bank already holds two fills.
+  only when the target bank already holds two fills, and every later fill then waits behind it, whatever its level or
+  bank.
 
 Replacement
 
@@ -302,7 +304,8 @@ The sustained random-VA workload, run by the bench as ``test=workload``:
   including the level-3 leaf, 20 cycles each. It then offers a fill for every level-0 to level-2 pointer that it read,
   and ends when all its fills are accepted.
 - ``lookups_per_cycle`` is the mean over the draws of the lookups accepted in the draw's window divided by its length.
-  ``lookups_per_cycle_worst_draw`` is the lowest draw. Release 1.1 aims at 2.5 on every draw as well as on average.
+  ``lookups_per_cycle_worst_draw`` is the lowest of those 128 draws. Release 1.1 aims at 2.5 on each of them as well as
+  on average. The requirement is the average.
 
 The hot set stands for the working sets of four processes, whose pages cluster in a few regions as heaps and stacks do.
 It needs 256 level-2 entries, four level-1 entries and a few level-0 entries, a quarter of the banks' 1,024 ways. Each
@@ -321,7 +324,10 @@ their fills, the 128 slots fill up and the figure falls to about 0.75 divided by
 bank fills of 0.29 to 0.70 per lookup. In release 1.1 (run ``hash1``, the same draws) hot lookups miss in 3.4% of
 cases, bank fills come to 0.19 per lookup, three draws reach the bound at 0.24 per lookup or less, and the lowest draw
 is 2.979. The mean is 3.202 and the draws have a standard deviation of 0.038. Run once on the draws of a new seed
-(``hash2``, seed 4), the same RTL gives a mean of 3.200 and a worst draw of 3.010.
+(``hash2``, seed 4), the same RTL gives a mean of 3.200 and a worst draw of 3.010. These are the 128 draws of each
+seed, and the goal on the worst draw holds for them. Rarer draws, whose hot sets share 16 or 32 rows, can fall below
+2.5. The bases (first 512 GB region index : 1 GB index) 1a6:197, 152:049, 148:012 and 0f8:014 are one such draw, with
+8 to 32 rows shared between each pair of hot sets.
 
 Bench figures
 -------------
@@ -349,13 +355,28 @@ clock          period     domain
 =============  =========  =======  ==================================================================
 
 The three clocks are mutually asynchronous. Setup uncertainty is 3% of each period and hold uncertainty 8 ps. In
-``shift`` every clock runs at 100 MHz.
+``shift`` every clock runs at 100 MHz. Each clock runs at most at its rated frequency, and two relations hold between
+them, which the crossings below need:
+
+- ``ahb_clk`` runs at a third of the ``core_clk`` frequency or faster. After a core reset the core side takes no
+  request for 15 core cycles, and a request that the AHB side raised before it saw the reset must have fallen at the
+  core by then. The core's reset flag takes one core cycle, one core period of wire, three AHB cycles through the AHB
+  synchronizer (a late first stage included), one AHB cycle in the request register and, back in the core, one core
+  period of wire and three cycles through its synchronizer, so the request falls at most 6 core and 4 AHB cycles
+  after the reset starts. A reset of the minimum 4 cycles and the window give 19 core cycles, so an AHB period may be
+  up to 3.25 core periods. We allow 3 (283 MHz at 850 MHz).
+- ``tck`` runs at half the ``core_clk`` frequency or slower. TAP updates are then at least 8 core cycles apart, which
+  the proof of the MBIST start assumes (Verification, Proofs). At the rated clocks they are 68 apart.
+
+The crossings work as follows.
 
 - AHB to core is a four-phase request and acknowledge, each through a two-flop synchronizer, with held address, data and
   read words. A held word has no reset and changes only when its own side starts a transfer, so a reset on either side
   never changes a word that the other side is capturing.
-- TAP to core carries held start and abort levels through synchronizers, and the core returns a synchronized done level
-  with held results that the TAP captures only after it has seen done.
+- TAP to core carries a held run level and a held abort level through synchronizers, and the core returns a
+  synchronized done level with held results that the TAP captures only after it has seen done. The TAP decides at the
+  update whether a start counts, so the controller never needs the two bits in one cycle, and it reads abort only from
+  a run's fourth cycle, when an abort level that the start's update cleared has arrived.
 - Every crossing is bounded by ``set_max_delay -ignore_clock_latency`` of at most one core period with its hold check
   cut. No clock groups are used.
 

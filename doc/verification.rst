@@ -651,8 +651,44 @@ proof runs a second time on a copy of the RTL with one fault, where it must fail
      - a bank's ``lookup_valid`` equals the OR of its grants, and with it the row is the granted port's
      - ``lookup_valid`` without a request
 
+Four more proofs cover the MBIST start and the TAP reset across the crossing between ``tck`` and ``core_clk``. In RTL
+simulation both bits of a crossing move in one step, so these cases never show in the bench.
+
+- ``mbist_start`` and ``mbist_wait`` take the controller with a synchronizer model whose first stage may keep the old
+  value for up to two more cycles, bit by bit, so that the run and abort levels arrive up to two cycles apart. The
+  levels change at most once in 8 cycles (``tck`` at half the core frequency or slower), and a run level rises only
+  with abort clear, as ``tap_start`` shows. A run level that rises with the controller idle starts a run within four
+  cycles, a run starts only so, and a run stops before the end of its march only for an abort level raised after its
+  start.
+- ``tap_start`` and ``tap_reset`` take the TAP from ``trst_n`` low, with ``tms``, ``tdi`` and the core's levels free.
+  The run level rises only on an update that writes start 1 over start 0 with abort 0, so 11 and then 01 starts
+  nothing. Until the state leaves Test-Logic-Reset every other TAP register holds its reset value, so the release of
+  ``trst_n`` changes no register but the state. These two use ``abc pdr``, since ``tck`` runs free against the
+  solver's steps and k-induction does not close.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 56 30
+
+   * - proof
+     - what the faulty copy reverts
+     - result on the copy
+   * - ``mbist_start``
+     - the trigger blocked again while the synchronized abort is high
+     - a start written as 01 right after 10 is lost
+   * - ``mbist_wait``
+     - the wait reads abort in every cycle
+     - a stale abort ends a new run
+   * - ``tap_start``
+     - a start counts whatever abort is
+     - 11 raises the run level
+   * - ``tap_reset``
+     - the result copy and ``done_seen`` load in Test-Logic-Reset
+     - ``done_seen`` leaves reset at the first ``tck`` edge
+
 The bank proof leaves the macro's read data free. Each proof takes one module alone and says nothing about the rest
-of the block.
+of the block. A synchronizer model can only stand for the skew and metastability that it allows, here up to two
+cycles of difference between bits.
 
 Checks on the netlist and layout
 --------------------------------

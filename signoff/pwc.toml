@@ -156,7 +156,8 @@ scheme = "other"
 from = ["trst_n"]
 reason = "the TAP's asynchronous reset, as IEEE 1149.1 defines it; every TAP register but the state holds its reset value in Test-Logic-Reset (proof tap_reset), and the state leaves it only on a tck edge with tms low, which the tester holds high across the release, so the release needs no synchronizer"
 
-# every draw of the sustained workload (release 1.1, runs hash1 and hash2)
+# lowest of the workload's 128 draws on each seed (release 1.1, runs hash1 and hash2); rarer draws
+# whose hot sets share 16 or 32 rows can fall below 2.5, and the requirement is the average
 [[goal]]
 figure = "bench_lookups_per_cycle_worst_draw"
 min = 2.5

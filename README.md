@@ -97,8 +97,10 @@ committed.
 
 ## Release 1.1
 
-Release 1.1 takes the sustained workload to 2.5 lookups per cycle on every draw of the bases, not only on average.
-Its RTL is merged at `b33691a`; no layout run has built it yet.
+Release 1.1 takes the sustained workload's worst draw to 2.5 lookups per cycle or more on the 128 draws of each of
+two seeds, where release 1.0 met 2.5 only on average. Rarer draws, whose hot sets share 16 or 32 rows, can still fall
+below 2.5 (specification, Throughput and the sustained workload); the requirement is the average. Its RTL is merged at
+`b33691a`.
 
 - The level-2 row group XORs in, for each set 2 MB index bit `VA[21+i]`, the region bits `VA[32+3i:30+3i]`, so that
   two hot sets share a few rows instead of all or none. One module, `pwc_bank_hash`, serves the four ports and the
