@@ -160,6 +160,10 @@ The flow changed after `close1` in these places, each with a record in `runs/`:
 - The ECO's shift session reads an extraction of the func session's output, and the ECO connects the supply pins of
   its new cells before the route. Its route restarts in a new session after `DRT-1231` (repeat1, t1, r0).
 - The GDS is written with its dates cleared, so two builds of one layout give equal files.
+- Two more ECO rounds run the same sessions, each on the last round's routed database and its own extraction. A
+  round times the nets that it changes on their pins alone. In `a102` a hold buffer of the first round on the 12 fF
+  net of `mnt_va[21]` cost the walkers' folds 84.2 ps of setup at SS, and a slew buffer of the second round on a
+  30 fF net cost an upper entry's clock gate 1.6 ps, which only the routed results showed (release102).
 
 ## Layout of the repository
 
@@ -187,7 +191,7 @@ project's sign-off) and, for the protocol models only, Debian's `rumur`.
 | `make place`, `make reports` | synthesis to placement into `build/pwc/`, and timing per mode and corner with the layout picture |
 | `make cts`, `make global_route`, `make route`, `make finish` | clock tree, global and detailed routing, and the final database, GDS, netlist and parasitics |
 | `make macro_paths` | the worst paths into and out of the macros at SS on global routes |
-| `make eco` | extraction in a session of its own, electrical, setup and hold repair in `func` and `shift` on the extracted wires, and one detailed route of the changed nets; `finish` builds from it |
+| `make eco` | extraction in a session of its own, electrical, setup and hold repair in `func` and `shift` on the extracted wires, and one detailed route of the changed nets; `finish` then runs the same round twice more, each on the last routed result, in `build/pwc/eco2/` and `build/pwc/eco3/`, and builds from the third |
 | `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and plain SDC of each mode |
 | `make views` | copies the abstract and the three timing models into `views/`, where sign-off compares them with rebuilt ones |
 | `make signoff` | the whole flow, then `signoff run` and, beside it, our own checks four at a time: `final_floorplan`, `final_scan`, `final_clocks`, `xcheck`, `ir_bist`, `check_views`, `bist_defects` and `scan_capture` |
