@@ -48,12 +48,15 @@ MBIST_CTRL
 =====  =======  ====================================================================
 bit    name     meaning
 =====  =======  ====================================================================
-0      start    a run begins when the level rises, unless abort is set
+0      start    a run begins when an update raises the level with abort 0
 1      abort    stops a run and keeps new runs from starting while set
 =====  =======  ====================================================================
 
 Both levels are cleared by ``trst_n`` and in Test-Logic-Reset. A start level that stays high starts one run only, so
-start must be written low before the next run.
+start must be written low before the next run. A start raised together with abort starts nothing, and neither does a
+later update that clears abort with start still high (11, then 01). The TAP decides at the update whether a start
+counts and sends the controller one run level, because start and abort reach the core through separate synchronizer
+bits that may arrive a cycle apart.
 
 MBIST_STATUS
 
@@ -63,7 +66,8 @@ bits     name        meaning
 8:0      fail        one bit per macro, bit b for bank b (0 to 7), bit 8 for the hint macro
 9        pass_all    the run completed and no macro failed
 10       done        a result is held
-11       running     a run is in progress
+11       running     a run is in progress; it falls up to two TCK cycles before done rises, so a
+                     tester polls done
 27:12    cycles      core cycles of the run, counted while the BIST mux is selected
 =======  ==========  ====================================================================
 
@@ -99,6 +103,7 @@ follows it) and idle.
 step  TAP states                               TCK    TMS                                    TDI
 ====  =======================================  =====  =====================================  =====================================
 1     Test-Logic-Reset                         5      ``11111``, or ``trst_n`` low 10 ns     ``0``
+                                                      with TMS high
 2     Run-Test/Idle                            1      ``0``                                  ``0``
 3     IR scan, MBIST_CTRL (0x8)                10     ``1100000110``                         ``0000000100``
 4     DR scan, start 1 and abort 0             7      ``1000110``                            ``0001000``
@@ -125,7 +130,7 @@ At 850 MHz in ``core_clk`` and 50 MHz in ``tck`` with the block idle:
 =============================================  ================  ===========
 step                                           core cycles       time
 =============================================  ================  ===========
-start level synchronized and detected          2 to 3
+run level synchronized and detected            2 to 3
 readies low, wait for an idle block            4
 clear of the fail bits                         1
 March C-, two backgrounds of 2,560 operations  5,120             6.0 us
@@ -142,6 +147,9 @@ before the ports are ready again.
 Effect on the block
 -------------------
 
+* A started run first waits, with every ready low, until traffic and any sweep have drained. STATUS bit 2 and the
+  wait of hint accesses begin when it takes the macros. A hint access made before that is performed and then cleared
+  by the init after the run. STATUS bit 0 falls when the run takes the macros and rises at the end of that init.
 * While a run is in progress every functional ready is low, and STATUS bit 2 reads 1 over AHB-Lite.
 * Accesses to hint words wait until the run and the clear that follows it are over. The status, parity and ID
   registers answer during a run.
@@ -153,7 +161,8 @@ Abort and resets
 
 * Shifting 10 into MBIST_CTRL stops a run. No operation is issued from the third core cycle after the abort level
   changes, and the result is held three cycles later. Done then reads 1 with pass_all 0, and the fail bits and
-  cycles show how far the run came.
+  cycles show how far the run came. While a run waits for the block to drain, the controller reads abort only from
+  the run's fourth cycle, since an abort level that the start's own update cleared may arrive up to two cycles late.
 
 A reset of one clock domain does this to a running BIST:
 
@@ -164,8 +173,10 @@ reset              effect on a running BIST
                    still hold the previous run's result, which means nothing while done is 0. The init sweep runs.
                    A start level left high starts nothing, so start is written 0 and then 1 for the next run.
 ``trst_n``         the run goes on to its end. The TAP clears start, abort and its copy of the result and
-                   selects IDCODE. MBIST_STATUS reads 0x0000800 until done arrives and then the run's result,
-                   which steps 2, 5 and 7 read.
+                   selects IDCODE, and holds the copy while it stays in Test-Logic-Reset. MBIST_STATUS reads
+                   0x0000800 until done arrives and then the run's result, which steps 2, 5 and 7 read. With
+                   no run in progress, MBIST_STATUS shows the last run's result again from the first scan after
+                   the reset.
 ``ahb_rst_n``      no effect. The run ends with its normal result, and a hint access made after the reset waits
                    for the run and its init as any other.
 =================  ==========================================================================================

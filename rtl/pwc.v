@@ -227,8 +227,8 @@ module pwc #(
     wire bist_checker;
     wire [8:0] bist_fail;
     wire bist_end;
-    wire mbist_start;
     wire mbist_abort;
+    wire mbist_run;
     wire mbist_running;
     wire mbist_done;
     wire mbist_pass;
@@ -954,8 +954,8 @@ module pwc #(
         .tms(tms),
         .tdi(tdi),
         .tdo(tdo),
-        .mbist_start(mbist_start),
         .mbist_abort(mbist_abort),
+        .mbist_run(mbist_run),
         .mbist_running(mbist_running),
         .mbist_done(mbist_done),
         .mbist_pass(mbist_pass),
@@ -969,7 +969,7 @@ module pwc #(
     pwc_mbist u_mbist (
         .clk(core_clk),
         .rst(core_rst),
-        .mbist_start(mbist_start),
+        .mbist_run(mbist_run),
         .mbist_abort(mbist_abort),
         .idle(datapath_idle),
         .bist_hold(bist_hold),

@@ -2,7 +2,7 @@
 module pwc_mbist (
     input  wire        clk,
     input  wire        rst,
-    input  wire        mbist_start,   // tck domain level
+    input  wire        mbist_run,     // tck domain level, a counted start
     input  wire        mbist_abort,   // tck domain level
     input  wire        idle,          // no lookup, fill or sweep in flight
     output reg         bist_hold,
@@ -30,25 +30,25 @@ module pwc_mbist (
     localparam [2:0] PHASE_WAIT = 3'd5;
 
     // START AND ABORT
-    wire       start_sync;
+    wire       run_sync;
     wire       abort_sync;
-    reg        start_seen;
+    reg        run_seen;
 
     pwc_sync #(
         .WIDTH (2)
     ) u_control_sync (
         .clk      (clk),
-        .data_in  ({mbist_abort, mbist_start}),
-        .data_out ({abort_sync, start_sync})
+        .data_in  ({mbist_abort, mbist_run}),
+        .data_out ({abort_sync, run_sync})
     );
 
-    // The edge detector runs through reset, so a start level left high never starts a run after a reset.
+    // The edge detector runs through reset, so a run level left high never starts a run after a reset.
     always @(posedge clk) begin
-        start_seen <= start_sync;
+        run_seen <= run_sync;
     end
 
     reg  [2:0] phase;
-    wire       trigger = ~rst & (phase == PHASE_IDLE) & start_sync & ~start_seen & ~abort_sync;
+    wire       trigger = ~rst & (phase == PHASE_IDLE) & run_sync & ~run_seen;
 
     // MARCH C- ELEMENTS
     reg  [2:0] element;
@@ -110,9 +110,11 @@ module pwc_mbist (
         endcase
     end
 
-    // The readies fall two cycles after the hold rises, so idle is read only after that.
+    // The readies fall two cycles after the hold rises, so idle is read only after that. Abort is read then too,
+    // because an abort level that the start's update cleared can still arrive up to two cycles after the start.
     reg  [1:0] wait_count;
-    wire       go = (phase == PHASE_WAIT) & (wait_count == 2'd3) & idle & ~abort_sync;
+    wire       waited = (phase == PHASE_WAIT) & (wait_count == 2'd3);
+    wire       go = waited & idle & ~abort_sync;
 
     always @(posedge clk) begin
         if (phase != PHASE_WAIT)
@@ -153,7 +155,7 @@ module pwc_mbist (
                         phase <= PHASE_WAIT;
                 end
                 PHASE_WAIT: begin
-                    if (abort_sync)
+                    if (waited & abort_sync)
                         phase <= PHASE_DRAIN;
                     else if (go)
                         phase <= PHASE_MARCH;
@@ -178,12 +180,48 @@ module pwc_mbist (
     always @(posedge clk) begin
         if (trigger)
             aborted <= 1'b0;
-        else if (((phase == PHASE_MARCH) | (phase == PHASE_WAIT)) & abort_sync)
+        else if (((phase == PHASE_MARCH) | waited) & abort_sync)
             aborted <= 1'b1;
     end
 
     // BIST BUS
     wire       march = (phase == PHASE_MARCH) & ~abort_sync;
+
+`ifdef FORMAL_CROSSING
+    // A run level that rises with the controller idle starts a run within four cycles, a run starts only so, and a
+    // run stops before the end of its march only for an abort level raised after its start.
+    reg       f_run_last = 1'b0;
+    reg [2:0] f_since_rise = 3'd7;  // saturating
+    reg       f_pending = 1'b0;      // rose while idle, not started yet
+    reg       f_fresh = 1'b0;        // rose, not started yet
+    reg       f_clean = 1'b0;        // started, no abort level since the rise
+    reg       f_march_end = 1'b0;
+
+    wire      f_rise = mbist_run & ~f_run_last;
+
+    always @(posedge clk) begin
+        f_run_last <= mbist_run;
+        if (f_rise)
+            f_since_rise <= 3'd0;
+        else if (f_since_rise != 3'd7)
+            f_since_rise <= f_since_rise + 3'd1;
+        f_pending <= (f_rise & (phase == PHASE_IDLE) & ~rst) | (f_pending & ~trigger & ~rst);
+        f_fresh <= f_rise | (f_fresh & ~trigger);
+        f_march_end <= (phase == PHASE_MARCH) & last_op & last_count & last_element & background;
+        if (f_rise | mbist_abort)
+            f_clean <= 1'b0;
+        else if (trigger)
+            f_clean <= ~mbist_abort & (f_pending | f_fresh);
+    end
+
+    always @(*) begin
+        assert (~f_pending | (f_since_rise <= 3'd4));
+        if (trigger)
+            assert (f_fresh & (f_since_rise <= 3'd4));
+        if (f_clean)
+            assert (~aborted & ((phase != PHASE_DRAIN) | f_march_end));
+    end
+`endif
 
     always @(posedge clk) begin
         if (rst) begin

@@ -5,8 +5,8 @@ module pwc_tap (
     input  wire        tms,
     input  wire        tdi,
     output reg         tdo,
-    output reg         mbist_start,
     output reg         mbist_abort,
+    output reg         mbist_run,      // a start that rose with abort clear
     input  wire        mbist_running,  // core domain
     input  wire        mbist_done,     // core domain
     input  wire        mbist_pass,     // core domain, held
@@ -108,13 +108,14 @@ module pwc_tap (
         .data_out ({running_sync, done_sync})
     );
 
+    // Held in Test-Logic-Reset, so that the release of trst_n changes no register here.
     always @(posedge tck or negedge trst_n) begin
         if (!trst_n) begin
             done_seen <= 1'b0;
             result_pass <= 1'b0;
             result_fail <= 9'd0;
             result_cycles <= 16'd0;
-        end else begin
+        end else if (state != TEST_LOGIC_RESET) begin
             done_seen <= done_sync;
             if (done_sync & ~done_seen) begin
                 result_pass <= mbist_pass;
@@ -123,6 +124,8 @@ module pwc_tap (
             end
         end
     end
+
+    reg        mbist_start;  // as written, read back by MBIST_CTRL
 
     // DATA REGISTERS
     // One shift register serves every instruction, with tdi entering at the length of the selected register.
@@ -149,16 +152,21 @@ module pwc_tap (
     end
 
     // MBIST CONTROL
+    // Whether a start counts is decided here, where start and abort change together. The core takes the run level
+    // and the abort level through separate synchronizer bits, which may arrive a cycle or two apart.
     always @(posedge tck or negedge trst_n) begin
         if (!trst_n) begin
             mbist_start <= 1'b0;
             mbist_abort <= 1'b0;
+            mbist_run <= 1'b0;
         end else if (state == TEST_LOGIC_RESET) begin
             mbist_start <= 1'b0;
             mbist_abort <= 1'b0;
+            mbist_run <= 1'b0;
         end else if ((state == UPDATE_DR) & (instruction == MBIST_CTRL)) begin
             mbist_start <= dr_shift[0];
             mbist_abort <= dr_shift[1];
+            mbist_run <= dr_shift[0] & (mbist_run | (~mbist_start & ~dr_shift[1]));
         end
     end
 
@@ -173,5 +181,55 @@ module pwc_tap (
         else
             tdo <= 1'b0;
     end
+
+`ifdef FORMAL
+    reg f_past_valid = 1'b0;
+    reg f_first = 1'b1;
+    reg f_from_reset = 1'b1;  // in Test-Logic-Reset since trst_n
+
+    always @(posedge tck) begin
+        f_past_valid <= 1'b1;
+        f_first <= 1'b0;
+    end
+
+    always @(*) begin
+        if (f_first)
+            assume (!trst_n);
+    end
+
+    always @(posedge tck or negedge trst_n) begin
+        if (!trst_n)
+            f_from_reset <= 1'b1;
+        else if (state != TEST_LOGIC_RESET)
+            f_from_reset <= 1'b0;
+    end
+
+    // Until the state leaves Test-Logic-Reset every other register keeps its reset value
+    always @(*) begin
+        if (f_from_reset & (state == TEST_LOGIC_RESET)) begin
+            assert (ir_shift == 4'b0001);
+            assert (instruction == IDCODE);
+            assert (dr_shift == 32'd0);
+            assert ({mbist_start, mbist_abort, mbist_run} == 3'b000);
+            assert ({done_seen, result_pass, result_fail, result_cycles} == 27'd0);
+            assert (tdo == 1'b0);
+        end
+    end
+
+    // The run level rises only on an update that writes start 1 over start 0 with abort 0
+    always @(*) begin
+        if (mbist_run)
+            assert (mbist_start);
+    end
+
+    always @(posedge tck) begin
+        if (f_past_valid & $past(trst_n) & trst_n & mbist_run & ~$past(mbist_run)) begin
+            assert ($past(state) == UPDATE_DR);
+            assert ($past(instruction) == MBIST_CTRL);
+            assert ($past(dr_shift[1:0]) == 2'b01);
+            assert (~$past(mbist_start));
+        end
+    end
+`endif
 
 endmodule

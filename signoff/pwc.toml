@@ -116,8 +116,8 @@ reason = "the fill's valid bit, reserved bits and parity bit are ignored in a fi
 # CROSSINGS
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ahb.acknowledge_reg", "u_ahb.request_reg", "u_mbist.bist_hold_reg", "u_mbist.done_reg", "u_tap.mbist_abort_reg", "u_tap.mbist_start_reg"]
-reason = "request and acknowledge of the AHB handshake, MBIST start, abort, hold and done levels, each held until the other side answers"
+from = ["u_ahb.acknowledge_reg", "u_ahb.request_reg", "u_mbist.bist_hold_reg", "u_mbist.done_reg", "u_tap.mbist_abort_reg", "u_tap.mbist_run_reg"]
+reason = "request and acknowledge of the AHB handshake, MBIST run, abort, hold and done levels, each held until the other side answers; the TAP decides whether a start counts, so the controller needs no two of these bits in one cycle, and it reads abort only from the fourth cycle of a run (proofs mbist_start, mbist_wait, tap_start)"
 
 [[crossing]]
 scheme = "reset"
@@ -154,4 +154,4 @@ reason = "the read word, held until the request falls and taken by the AHB side 
 [[crossing]]
 scheme = "other"
 from = ["trst_n"]
-reason = "the TAP's asynchronous reset, as IEEE 1149.1 defines it; the TAP leaves Test-Logic-Reset only on tck edges with tms low, so its release needs no synchronizer"
+reason = "the TAP's asynchronous reset, as IEEE 1149.1 defines it; every TAP register but the state holds its reset value in Test-Logic-Reset (proof tap_reset), and the state leaves it only on a tck edge with tms low, which the tester holds high across the release, so the release needs no synchronizer"

@@ -9,6 +9,13 @@ MBIST for all nine macros runs from an IEEE 1149.1 TAP.
 
 <img src="runs/release2/layout.png" alt="placed cells and macros of the final layout, run release2" width="640">
 
+This commit is **release 1.0.2**: release 1.0.1's RTL and flow with the MBIST crossing fix. The TAP decides
+whether a start counts and sends the controller one run level, the controller reads abort only from the fourth cycle
+of a run, and the TAP holds its result copy in Test-Logic-Reset (BIST note, MBIST_CTRL and Abort and resets). Four
+proofs in `tb/formal` (`make formal`, part of `make test`) cover the two cases, each failing on a copy with the old
+logic. Its runs and figures are recorded in the README of the commits that follow it. The text below is release
+1.0.1's.
+
 The block is **signed off**. Release 1.0 is the layout of run `release2`, one uninterrupted `make signoff` in a
 clean checkout, and its sign-off run `signoff8` ends **SIGNOFF PASS** with 29 checks passed. Every own check of
 `make signoff` passes on the same layout. The `make signoff` itself ended with status 1, because its own sign-off
