@@ -181,47 +181,51 @@ $(PWC_BUILD)/eco.odb: $(PWC_BUILD)/eco_shift.odb $(call pwc_stamp,eco_route)
 	done; \
 	[ $$status -eq 0 ] || (tail -20 $(PWC_BUILD)/logs/eco_route.log; exit 1)
 
-# SECOND ECO ROUND
-# The first round times the nets that it changes on their pins alone. A hold
-# buffer that it puts on a long net can so cost setup that only the routed
-# result shows: in a102 one on mnt_va[21] drove its 12 fF net and the walkers'
-# folds missed by 84.2 ps at SS, with 71 ps of hold to spare at FF. The second
-# round runs the same sessions on the first round's routed database and its
-# own extraction, in a folder of its own where that database stands as
-# route.odb, and routes what it changes.
-PWC_ECO2 := $(PWC_BUILD)/eco2
-PWC_ECO2_ENV := $(PWC_ENV) BUILD_DIR=$(PWC_ECO2)
+# LATER ECO ROUNDS
+# Each round times the nets that it changes on their pins alone. A buffer that
+# it puts on a long net can so cost setup that only the routed result shows:
+# in a102 a hold buffer of the first round on mnt_va[21] drove its 12 fF net
+# and the walkers' folds missed by 84.2 ps at SS, with 71 ps of hold to spare,
+# and a slew buffer of the second round drove 30 fF into an upper entry's clock
+# gate (-1.6 ps). Each later round runs the same sessions on the last round's
+# routed database and its own extraction, in a folder of its own where that
+# database stands as route.odb, and routes what it changes. The changes shrink
+# from round to round (236, 44 nets in a102).
+define PWC_ECO_ROUND
+$(1)/route.odb: $(2).odb
+	mkdir -p $(1)/reports $(1)/logs
+	cp $$< $$@
 
-$(PWC_ECO2)/route.odb: $(PWC_BUILD)/eco.odb
-	mkdir -p $(PWC_ECO2)/reports $(PWC_ECO2)/logs
-	cp $< $@
+$(1)/route.spef: $(2).spef $(1)/route.odb
+	cp $$< $$@
 
-$(PWC_ECO2)/route.spef: $(PWC_BUILD)/eco.spef $(PWC_ECO2)/route.odb
-	cp $< $@
+$(1)/eco_func.odb: $(1)/route.odb $(1)/route.spef $(call pwc_stamp,eco)
+	$(PWC_ENV) BUILD_DIR=$(1) MODE=func ECO_INPUT=route ECO_OUTPUT=eco_func $(OPENROAD) flow/eco.tcl > $(1)/logs/eco_func.log 2>&1 \
+	  || (tail -20 $(1)/logs/eco_func.log; exit 1)
 
-$(PWC_ECO2)/eco_func.odb: $(PWC_ECO2)/route.odb $(PWC_ECO2)/route.spef $(call pwc_stamp,eco)
-	$(PWC_ECO2_ENV) MODE=func ECO_INPUT=route ECO_OUTPUT=eco_func $(OPENROAD) flow/eco.tcl > $(PWC_ECO2)/logs/eco_func.log 2>&1 \
-	  || (tail -20 $(PWC_ECO2)/logs/eco_func.log; exit 1)
+$(1)/eco_func.spef $(1)/eco.spef: $(1)/%.spef: $(1)/%.odb $(call pwc_stamp,extract)
+	$(PWC_ENV) BUILD_DIR=$(1) DATABASE=$$* $(OPENROAD) flow/extract.tcl > $(1)/logs/extract_$$*.log 2>&1 \
+	  || (tail -20 $(1)/logs/extract_$$*.log; exit 1)
 
-$(PWC_ECO2)/eco_func.spef: $(PWC_ECO2)/eco_func.odb $(call pwc_stamp,extract)
-	$(PWC_ECO2_ENV) DATABASE=eco_func $(OPENROAD) flow/extract.tcl > $(PWC_ECO2)/logs/extract_eco_func.log 2>&1 \
-	  || (tail -20 $(PWC_ECO2)/logs/extract_eco_func.log; exit 1)
+$(1)/eco_shift.odb: $(1)/eco_func.odb $(1)/eco_func.spef $(call pwc_stamp,eco)
+	$(PWC_ENV) BUILD_DIR=$(1) MODE=shift ECO_INPUT=eco_func ECO_OUTPUT=eco_shift $(OPENROAD) flow/eco.tcl > $(1)/logs/eco_shift.log 2>&1 \
+	  || (tail -20 $(1)/logs/eco_shift.log; exit 1)
 
-$(PWC_ECO2)/eco_shift.odb: $(PWC_ECO2)/eco_func.odb $(PWC_ECO2)/eco_func.spef $(call pwc_stamp,eco)
-	$(PWC_ECO2_ENV) MODE=shift ECO_INPUT=eco_func ECO_OUTPUT=eco_shift $(OPENROAD) flow/eco.tcl > $(PWC_ECO2)/logs/eco_shift.log 2>&1 \
-	  || (tail -20 $(PWC_ECO2)/logs/eco_shift.log; exit 1)
-
-$(PWC_ECO2)/eco.odb: $(PWC_ECO2)/eco_shift.odb $(call pwc_stamp,eco_route)
-	rm -f $(PWC_ECO2)/eco_route_pins.txt $(PWC_ECO2)/logs/eco_route_*.log
+$(1)/eco.odb: $(1)/eco_shift.odb $(call pwc_stamp,eco_route)
+	rm -f $(1)/eco_route_pins.txt $(1)/logs/eco_route_*.log
 	for session in 0 1 2 3 4 5; do \
-	  $(PWC_ECO2_ENV) ECO_INPUT=eco_shift $(OPENROAD) flow/eco_route.tcl > $(PWC_ECO2)/logs/eco_route_$$session.log 2>&1; \
-	  status=$$?; cp $(PWC_ECO2)/logs/eco_route_$$session.log $(PWC_ECO2)/logs/eco_route.log; \
-	  [ $$status -eq 3 ] || break; \
+	  $(PWC_ENV) BUILD_DIR=$(1) ECO_INPUT=eco_shift $(OPENROAD) flow/eco_route.tcl > $(1)/logs/eco_route_$$$$session.log 2>&1; \
+	  status=$$$$?; cp $(1)/logs/eco_route_$$$$session.log $(1)/logs/eco_route.log; \
+	  [ $$$$status -eq 3 ] || break; \
 	done; \
-	[ $$status -eq 0 ] || (tail -20 $(PWC_ECO2)/logs/eco_route.log; exit 1)
+	[ $$$$status -eq 0 ] || (tail -20 $(1)/logs/eco_route.log; exit 1)
+endef
+
+$(eval $(call PWC_ECO_ROUND,$(PWC_BUILD)/eco2,$(PWC_BUILD)/eco))
+$(eval $(call PWC_ECO_ROUND,$(PWC_BUILD)/eco3,$(PWC_BUILD)/eco2/eco))
 
 # The final database, DEF, netlist, parasitics, picture and congestion report
-$(PWC_BUILD)/final.odb: $(PWC_ECO2)/eco.odb $(call pwc_stamp,finish)
+$(PWC_BUILD)/final.odb: $(PWC_BUILD)/eco3/eco.odb $(call pwc_stamp,finish)
 	$(PWC_ENV) QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/finish.tcl > $(PWC_BUILD)/logs/finish.log 2>&1 \
 	  || (tail -20 $(PWC_BUILD)/logs/finish.log; exit 1)
 
