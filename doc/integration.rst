@@ -7,37 +7,37 @@ clocks and resets, the port budgets, the power connection, test access and the h
 protocol are in the interface note (Methone-PWC interface), the budgets and floorplan in the specification
 (Methone-PWC specification).
 
-Figures come from the release layout of run ``release2``, its sign-off run ``signoff8``, and the views that
-``make handoff`` built from that layout. The sign-off verdict on ``release2`` is SIGNOFF PASS (see Known limits).
-
-The views under ``views/`` are now those of run ``r0``, the first layout of release 1.0.1: the same RTL, pins and
-abstract (its LEF equals ``release2``'s), on a flow that repeats from one run to the next. Its timing models differ
-from ``release2``'s by a few percent. Release 1.0's own views are those of commit ``3d40817``. The figures below stay
-``release2``'s until release 1.0.1 is signed off.
+The views under ``views/`` are those of run ``a102`` (release 1.0.2). The outline, the pin spans and the clock
+arrivals below are read from them. The port timing table, the macro clock leads, the power and scan figures and the
+known limits are still those of ``release2`` (release 1.0), which we have not read again on ``a102``. Its sign-off
+figures are in the README and its run record (release102). Release 1.0.2 is release 1.0.1 with the MBIST crossing fix
+(BIST note, MBIST_CTRL), and its ports and outline are release 1.0's. Its west-edge pins moved by a few microns, since
+the pin placer follows placement. Release 1.0's views are those of commit ``3d40817`` and release 1.0.1's those of
+``05c0bf1``.
 
 Outline and pins
 ----------------
 
-The block is a 4:1 strip for the row between the table walkers (south) and the L2 TLB (north). In ``release2`` the die
-is 424.44 x 109.35 um (46,413 um2) around a core of 420.12 x 105.03 um. It is placed unrotated and unmirrored only,
+The block is a 4:1 strip for the row between the table walkers (south) and the L2 TLB (north). The die
+is 424.44 x 109.35 um (46,413 um2) around a core of 420.12 x 105.03 um, as in every release so far. It is placed unrotated and unmirrored only,
 since a flip would carry the south pins north or the west pins east. The abstract therefore declares no symmetry.
 
 Every signal pin is a 24 nm wide, 84 nm deep shape on the die edge. The west edge uses M4 and the south and north
-edges M5. The spans are those of the pin centres in the abstract of ``release2``.
+edges M5. The spans are those of the pin centres in the abstract of ``a102``.
 
 ==============================  ======  =====  ============================  =====
-pins                            edge    layer  span in release2 (um)         count
+pins                            edge    layer  span in a102 (um)             count
 ==============================  ======  =====  ============================  =====
 ``wlk0_*``                      south   M5     x 91.8 to 106.1               150
 ``wlk1_*``                      south   M5     x 177.9 to 192.2              150
 ``fill_*``                      south   M5     x 192.3 to 205.4              137
-``wlk2_*``                      south   M5     x 232.2 to 309.6              150
+``wlk2_*``                      south   M5     x 232.2 to 309.5              150
 ``wlk3_*``                      south   M5     x 318.3 to 332.7              150
 ``mnt_*``                       north   M5     x 197.3 to 227.1              64
-``ahb_h*``                      west    M4     y 43.5 to 58.4                86
-``tck tms tdi tdo trst_n``      west    M4     y 30.4 to 37.4                5
-``scan_*``, ``test_mode``       west    M4     y 3.9 to 55.2                 26
-clocks and resets               west    M4     y 35.1 to 55.3                4
+``ahb_h*``                      west    M4     y 43.6 to 58.4                86
+``tck tms tdi tdo trst_n``      west    M4     y 25.1 to 34.7                5
+``scan_*``, ``test_mode``       west    M4     y 10.9 to 55.1                26
+clocks and resets               west    M4     y 32.2 to 55.3                4
 ==============================  ======  =====  ============================  =====
 
 The specification fixes the edges and leaves the exact positions to the pin placer: walker w stays in the w-th
@@ -55,11 +55,11 @@ Clocks
 port          frequency  period     uncertainty    domain                   mean register arrival
                                     setup, hold                             SS / TT / FF
 ============  =========  =========  =============  =======================  ========================
-``core_clk``  850 MHz    1,176 ps   35.3 ps, 8 ps  all but the AHB slave    354.4 / 276.2 / 233.4 ps
+``core_clk``  850 MHz    1,176 ps   35.3 ps, 8 ps  all but the AHB slave    349.3 / 275.0 / 233.3 ps
                                                    and the TAP, the nine
                                                    macros included
-``ahb_clk``   500 MHz    2,000 ps   60 ps, 8 ps    AHB-Lite slave           379.1 / 278.3 / 219.2 ps
-``tck``       50 MHz     20,000 ps  600 ps, 8 ps   TAP                      361.8 / 266.4 / 211.0 ps
+``ahb_clk``   500 MHz    2,000 ps   60 ps, 8 ps    AHB-Lite slave           383.2 / 281.1 / 221.4 ps
+``tck``       50 MHz     20,000 ps  600 ps, 8 ps   TAP                      376.5 / 280.6 / 224.5 ps
 ============  =========  =========  =============  =======================  ========================
 
 - The three clocks are mutually asynchronous, and each runs at most at its rated frequency. Every crossing is
@@ -68,8 +68,8 @@ port          frequency  period     uncertainty    domain                   mean
   core takes requests again (specification, Clocks and crossings). ``tck`` runs at half the ``core_clk`` frequency or
   slower, which the MBIST start's proof assumes.
 - The mean register arrival is the block's insertion delay from its clock pin, taken from the header of each timing
-  model (views of ``release2``, no driver on the clock pin). The port budgets count from it. For a rising ``core_clk``
-  the model's clock tree arcs span 265.2 to 388.0 ps at SS.
+  model (views of ``a102``, no driver on the clock pin). The port budgets count from it. For a rising ``core_clk``
+  the model's clock tree arcs span 249.3 to 375.9 ps at SS.
 - The tree stage gives each macro its own clock lead, aimed from the macro's paths, and the early clock gives the
   macro's inputs their hold. In ``release2`` the macros are clocked 45.9 to 93.2 ps ahead of the registers' mean at SS
   against aims of 44.6 to 91.1 ps (own check ``final_clocks``). Every lead is within the check's window of 15 ps

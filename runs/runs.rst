@@ -51,6 +51,9 @@ l13        groute       +5.8 (3)   0         +10.0 (3)    0         n/a     not 
 l14        groute       +6.6 (3)   0         +10.0 (3)    0         n/a     not read     macro inputs from +34.8
 a101       full flow    +0.5       0         +7.9         0         0 (9)   23,477 (1)   1.0.1: PASS, exit 0
 b101       full flow    +0.5       0         +7.9         0         0 (9)   23,477 (1)   equal to a101: PASS, exit 0
+a102       ECO, final   -84.2      -625.8    +10.2        0         0       not read     a second ECO round
+a102       ECO, final   -1.6       -1.6      +10.2        0         0       not read     a third ECO round
+a102       full flow    +11.2      0         +10.1        0         0 (9)   23,513 (1)   1.0.2: SIGNOFF PASS
 =========  ===========  =========  ========  ===========  ========  ======  ===========  ==========================
 
 (1) Cells, taps and macros together, from the placement report.
@@ -118,4 +121,6 @@ THREADS=8`` in a clean clone of release 1.1's merge commit, read for the pending
 ``make global_route THREADS=6`` in a clean clone of ``7a780ad`` (release 1.1's RTL): placement at 51.4%, setup -35.7 ps
 after the tree's last legalization, and at global route no overflow, setup +5.4 ps and hold +10.1 ps over SS and FF. ``l12`` to
 ``l14`` are recorded in ``cycle1.rst``, and ``a101`` and ``b101``, the two clean runs of release 1.0.1, in
-``release101.rst``.
+``release101.rst``. ``a102``, release 1.0.2's layout after one, two and three ECO rounds, is recorded in ``release102.rst``,
+and ``cdc1``, the MBIST crossing fix with ``bench22`` and ``bench102`` (the bench on main and on release 1.0.2), in
+``cdc1.rst``.

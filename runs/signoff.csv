@@ -9,16 +9,16 @@ pwc,bench_peak_lookups_per_cycle,4
 pwc,bench_replay_latency_cycles,1
 pwc,bench_workload_power_from_ns,104384
 pwc,bench_workload_power_to_ns,106736
-pwc,cell_area_um2,10555.7
+pwc,cell_area_um2,10590.9
 pwc,core_area_um2,44125.2
 pwc,die_area_um2,46412.5
-pwc,excepted_endpoints,912
+pwc,excepted_endpoints,926
 pwc,exceptions,24
-pwc,hold_slack_ns,0.007948
+pwc,hold_slack_ns,0.010079
 pwc,max_delays_ns,1.176
 pwc,period_ns,1.176
-pwc,power_mw,84.8345
-pwc,setup_slack_ns,0.000505
-pwc,synth_cells,72031
-pwc,timed_endpoints,72225
-pwc,wire_length_um,673530
+pwc,power_mw,84.8541
+pwc,setup_slack_ns,0.011228
+pwc,synth_cells,72089
+pwc,timed_endpoints,72237
+pwc,wire_length_um,674476

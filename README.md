@@ -7,61 +7,57 @@ invalidation removes a pointer that it used. Level-0 pointers live in a fully as
 level-2 pointers in eight 64x256 SRAM banks, and per-identifier sharing hints in a 256x32 SRAM written over AHB-Lite.
 MBIST for all nine macros runs from an IEEE 1149.1 TAP.
 
-<img src="runs/r0/layout.png" alt="placed cells and macros of the final layout of release 1.0.1, runs r0, a101 and b101" width="640">
+<img src="runs/a102/layout.png" alt="placed cells and macros of the final layout of release 1.0.2, run a102" width="640">
 
-The block is **signed off** as release 1.0. Release 1.0 is the layout of run `release2`, one uninterrupted
-`make signoff` in a clean checkout of `940ef77`, and its sign-off run `signoff8` ends **SIGNOFF PASS** with 29 checks
-passed. Every own check of `make signoff` passes on the same layout. Its one pending row was the cell count, 72,026
-after synthesis against the requirements' estimate of about 50,000, which no check fails. `signoff/pending` now
-holds release 1.1's rows. Release 1.0.1, the same RTL on a flow that repeats, is signed off as well, on two clean
-runs with equal layouts.
+Release 1.0.2 is release 1.0.1's RTL with the MBIST crossing fix (`runs/cdc1.rst`): the TAP decides whether a start
+counts and sends the controller one run level, the controller reads abort from the fourth cycle of a run, and the TAP
+holds its result copy in Test-Logic-Reset. Four proofs in `tb/formal` cover the two faults. Its layout is run `a102`,
+and the sign-off command on it, inside `make signoff THREADS=8` at commit `3d3b6f3`, ends **SIGNOFF PASS** with 29
+checks passed (`runs/release102.rst`).
 
-A second clean `make signoff` of the same flow built another layout. The mirroring after placement and after the
-clock tree took its cells in an order of memory addresses, one cell's orientation renamed three hold buffers, and
-the detailed route then differed from its first pass (`runs/repeat1.rst`). **Release 1.0.1** is the same RTL on a
-flow that repeats, at commit `05c0bf1` with the views of run `r0`:
+- `a102` began as `make signoff THREADS=8` in a clean clone of `d07ae14`. After its first ECO round the final reports
+  read -84.2 ps of setup at SS, from a hold buffer that the round had put on a long input net, so we stopped it before
+  the sign-off command. The flow now runs the ECO round twice more, each on the last round's routed result
+  (`155c708`, `ab7e762`), and `a102` continued in the same build folder from its first round's routed database.
+- The views of `a102` were committed at `3d3b6f3`, and `make signoff` then ran on the same build folder. Its own checks
+  ran beside the sign-off command in parallel makes, which raced on the stage stamps and began to rebuild the layout.
+  We stopped that make, so its exit status is not 0, and only `bist_defects` had passed. The other seven own checks
+  then ran one at a time on the same final database, with make told to keep it; they were still running at this commit. The Makefile runs them
+  one at a time again (`5b697b3`).
+- A clean rebuild of the final commit has not been run. Release 1.0.2 is therefore not signed off by the project's
+  rule of one uninterrupted `make signoff` with SIGNOFF PASS, every own check passing and exit status 0.
 
-- Run `a101`, one uninterrupted `make signoff THREADS=8` in a clean clone of `05c0bf1`, ended **SIGNOFF PASS** with 29
-  checks passed, every own check passing and exit status 0. Every database that it wrote equals `r0`'s byte for
-  byte, and its GDS has the SHA-256 `21390bea5b048d0b...` (`runs/release101.rst`).
-- The second, `b101`, one uninterrupted `make signoff THREADS=8` in another clean clone with a build folder of its
-  own, ended the same way: SIGNOFF PASS, every own check passing and exit status 0. Every file that it wrote equals
-  `a101`'s byte for byte, the final database and the GDS included, apart from the date line of its parasitics.
-- The flow has no mirroring after placement or the tree, the ECO extracts again before its shift session, and the ECO
-  route runs in one session. The router's own count after the ECO route is 0, where `release2`'s kept 181.
-
-Commits from `b33691a` on carry release 1.1's RTL (see Release 1.1 below), which the bench has measured and no layout
-run has built yet. `make signoff` on them builds release 1.1.
+Releases 1.0 (run `release2`) and 1.0.1 (runs `a101` and `b101`, two clean runs with equal layouts) are signed off,
+without the MBIST crossing fix. Main carries release 1.1's RTL with the same fix and the same flow, which no
+layout run has built yet (Release 1.1 below).
 
 ## Targets and results
 
-Figures are from release 1.0.1's run `a101` and its sign-off command, unless the row names another run.
-`a101` and `b101` are each one uninterrupted `make signoff THREADS=8` in a clean clone of `05c0bf1`, and their
-layouts are equal byte for byte. Release 1.0's figures (`release2`, `signoff8`) stay in the run table
-(`runs/runs.rst`) and in `runs/release2.rst`.
+Figures are from release 1.0.2's run `a102` and its sign-off command at `3d3b6f3`, unless the row names another
+run. Release 1.0.1's figures (`a101`, `b101`) are in `runs/release101.rst` and release 1.0's (`release2`,
+`signoff8`) in `runs/release2.rst`.
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| core clock | 850 MHz at SS, 3% uncertainty, 5% OCV | func and mbist: +0.5 ps at SS, +235.3 ps at FF; shift: +466.8 ps at SS, +590.4 ps at FF; TNS 0 | a101, b101 |
-| hold | 8 ps uncertainty | every mode: +8.5 ps at SS, +7.9 ps at FF | a101, b101 |
-| slew, capacitance | Liberty's limits | no pin over its limit at SS, TT or FF | a101, b101 |
-| lookups per cycle, sustained | at least 2.5 on average over random bases | 2.714 over 128 draws, worst draw 1.149. Release 1.1's RTL: 3.202, worst 2.979; on a second seed 3.200, worst 3.010 | bench3, a101; hash1, hash2 |
-| lookups per cycle, peak | at least 4.0 | 4.0 | a101, b101 |
-| hit latency | at most 6 cycles | 5 | a101, b101 |
-| replay latency | at most 1 cycle | 1 | a101, b101 |
-| invalidation by identifier | at most 136 cycles | 129 | a101, b101 |
-| MBIST | at most 10,000 core cycles, pass/fail per macro | 5,123; each of 27 defects sets only its macro's bit on the RTL, and nine of them on the routed netlist (own check `bist_defects`) | a101, b101, test1 |
-| cells | about 50,000 | 72,026 after synthesis at `UPPER_ENTRIES` = 10 (over the estimate); release 1.1's RTL 75,861 | a101; l14 |
-| outline | 4:1 at 53% | core 420.12 x 105.03 um, 53.2% after routing; die 46,413 um2 | a101, b101 |
-| SLVT share | at most 35% | 3.6% of 74,818 cells | a101, b101 |
-| scan | twelve chains within 2%, lockups | 12 chains of 890 or 891 flops (spread 0.11%), 6 lockups, shift simulation through all chains passes; scan capture through banks 0, 3, 4 and 7 passes | a101, b101 |
-| routing | M2 to M7, clean | no overflow; sign-off's routing check counts `router_violations` 0, no short and no open, and the router's own count after the ECO route is 0 | a101, b101 |
-| static IR drop | 3% at 1.25 times the larger workload (2.4% at the workload) | VDD 1.83% (12.8 mV), VSS 1.40% (9.8 mV) at the lookup workload; VDD 1.83%, VSS 1.42% with all macros under BIST (own check `ir_bist`, 77.2 mW) | a101, b101 |
-| clock leads of the macros | within 15 ps of each macro's aim | 31.7 to 91.5 ps, widest drift 14.4 ps (own check `final_clocks`) | a101, b101 |
-| power | | 84.8 mW on the workload run | a101, b101 |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS: 29 checks pass | a101, b101 |
+| core clock | 850 MHz at SS, 3% uncertainty, 5% OCV | func and mbist: +11.2 ps at SS, +153.1 ps at TT, +214.2 ps at FF; shift: +463.7 ps at SS, +583.7 ps at FF; TNS 0 | a102 |
+| hold | 8 ps uncertainty | func and mbist: +27.7 ps at SS, +10.1 ps at FF; shift: +10.4 ps at SS, +10.1 ps at FF | a102 |
+| slew, capacitance | Liberty's limits | sign-off's `electrical` passes 19 of 19 | a102 |
+| lookups per cycle, sustained | at least 2.5 on average over random bases | 2.714 over 128 draws, worst draw 1.149. Release 1.1's RTL: 3.202, worst 2.979; on a second seed 3.200, worst 3.010 | a102; hash1, hash2 |
+| lookups per cycle, peak | at least 4.0 | 4.0 | a102 |
+| hit latency | at most 6 cycles | 5 | a102 |
+| replay latency | at most 1 cycle | 1 | a102 |
+| invalidation by identifier | at most 136 cycles | 129 | a102 |
+| MBIST | at most 10,000 core cycles, pass/fail per macro | 5,123; nine defects through the TAP on the routed netlist, each setting only its macro's bit (own check `bist_defects`) | a102 |
+| cells | about 50,000 | 72,089 after synthesis (over the estimate); release 1.1's RTL 75,861 | a102; l14 |
+| outline | 4:1 at 53% | core 420.12 x 105.03 um, 53.3% after routing; die 46,413 um2 | a102 |
+| routing | M2 to M7, clean | `router_violations` 0, DRC 0; each ECO round's route ended at 0 | a102 |
+| static IR drop | 3% at 1.25 times the larger workload (2.4% at the workload) | VDD 1.83% (12.8 mV), VSS 1.40% (9.8 mV) at the lookup workload | a102 |
+| power | | 84.9 mW on the workload run | a102 |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS: 29 checks pass | a102 |
+| own checks | every one passes | `bist_defects` passed beside the sign-off command; the other seven ran afterwards, see Release 1.0.2 | a102 |
 
-The table of runs is `runs/runs.rst`. The runs of release 1.0.1 are recorded in `runs/release101.rst`, release 1.0's
+The table of runs is `runs/runs.rst`. Release 1.0.2's run is recorded in `runs/release102.rst`, release 1.0.1's in
+`runs/release101.rst`, release 1.0's
 in `runs/release2.rst` (the earlier `release1` in `runs/release1.rst`), the closure runs and trials in
 `runs/closure.rst`, the bench's in `runs/bench.rst` and the production tests' in `runs/test1.rst`. The
 sustained figure is the mean over 128 random draws of the hot-set bases; a third of the draws fall below 2.5,
@@ -84,8 +80,7 @@ The integration notes (`doc/integration.rst`) and the BIST note (`doc/bist.rst`)
 are those of commit `3d40817`; `views/` now holds those of run `r0` (release 1.0.1).
 
 To rebuild, run `make signoff THREADS=8` in a clean checkout: it builds the layout and the views, then runs the
-sign-off command with `--record` and our own checks beside it (in release 1.1's flow; the commits of release 1.0 and
-1.0.1 run them after it, one at a time). At 8 threads `a101` took 2 h 28 min to the views, 23 min for the sign-off
+sign-off command with `--record` and our own checks after it, one at a time. At 8 threads `a101` took 2 h 28 min to the views, 23 min for the sign-off
 command and 35 min for our own checks, 3 h 25 min in all, at a peak of 30 GB. A layout from a changed flow also
 changes the timing models by a few percent, so its first sign-off run fails `rebuilt` until `make views` is
 committed.
@@ -94,6 +89,7 @@ committed.
 |---|---|---|---|
 | 1.0 | `be074a9` | `git checkout be074a9 && make signoff THREADS=8` | signed off on `release2` (`signoff8`); a clean rebuild gives another layout, see `runs/repeat1.rst` |
 | 1.0.1 | `05c0bf1` | `git checkout 05c0bf1 && make signoff THREADS=8` | signed off on `a101` and `b101`, two clean runs with equal layouts, each SIGNOFF PASS with exit status 0 |
+| 1.0.2 | `5b697b3` | `git checkout 5b697b3 && make signoff THREADS=8` | SIGNOFF PASS on `a102` at `3d3b6f3`, built in steps as above; no uninterrupted clean run yet |
 
 ## Release 1.1
 
@@ -194,7 +190,7 @@ project's sign-off) and, for the protocol models only, Debian's `rumur`.
 | `make eco` | extraction in a session of its own, electrical, setup and hold repair in `func` and `shift` on the extracted wires, and one detailed route of the changed nets; `finish` then runs the same round twice more, each on the last routed result, in `build/pwc/eco2/` and `build/pwc/eco3/`, and builds from the third |
 | `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and plain SDC of each mode |
 | `make views` | copies the abstract and the three timing models into `views/`, where sign-off compares them with rebuilt ones |
-| `make signoff` | the whole flow, then `signoff run` and, beside it, our own checks four at a time: `final_floorplan`, `final_scan`, `final_clocks`, `xcheck`, `ir_bist`, `check_views`, `bist_defects` and `scan_capture` |
+| `make signoff` | the whole flow, then `signoff run` and our own checks one at a time: `final_floorplan`, `final_scan`, `final_clocks`, `xcheck`, `ir_bist`, `check_views`, `bist_defects` and `scan_capture` |
 | `make bumps` | rewrites `signoff/pwc.bumps.toml`, the bump feed points of the drop analysis |
 | `make model` | both Murphi models, outside CI |
 
