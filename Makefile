@@ -16,24 +16,20 @@ early: build/pwc/placed.odb
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early build/pwc/placed.odb --out build/signoff/early
 
 # FULL SIGN-OFF
-# The flow to GDS and the hand-off views, then the sign-off command with its
-# figures recorded in runs/signoff.csv and, beside it, our own checks on the
-# same layout, four at a time, each with its output kept together. Every check
-# runs, and the target fails if any did.
+# The flow to GDS and the hand-off views, the sign-off command with its
+# figures recorded in runs/signoff.csv, then our own checks on the same
+# layout, one at a time. Every check runs, and the target fails if any did.
+# Checks in parallel makes raced on the stage stamps and rebuilt the layout
+# under each other (run a102).
 OWN_CHECKS := final_floorplan final_scan final_clocks xcheck ir_bist check_views bist_defects scan_capture
-OWN_JOBS := 4
 
 signoff: finish handoff
 	status=0; \
-	$(MAKE) --no-print-directory -k -j $(OWN_JOBS) -O $(OWN_CHECKS:%=own_%) THREADS=$(THREADS) \
-	  > build/pwc/logs/own_checks.log 2>&1 & own=$$!; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --record --out build/signoff/pwc || status=1; \
-	wait $$own || status=1; \
-	cat build/pwc/logs/own_checks.log; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check THREADS=$(THREADS) || { echo "OWN CHECK FAILED $$check"; status=1; }; \
+	done; \
 	exit $$status
-
-own_%:
-	@$(MAKE) --no-print-directory $* THREADS=$(THREADS) || { echo "OWN CHECK FAILED $*"; exit 1; }
 
 include flow/flow.mk
 include flow/checks.mk
