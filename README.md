@@ -77,7 +77,8 @@ Delivered, built by `make handoff` from the release layout into `build/pwc/hando
 | timing models at SS, TT and FF | `pwc_SS.lib`, `pwc_TT.lib`, `pwc_FF.lib` | `views/` |
 
 The integration notes (`doc/integration.rst`) and the BIST note (`doc/bist.rst`) go with them. Release 1.0's views
-are those of commit `3d40817`; `views/` now holds those of run `r0` (release 1.0.1).
+are those of commit `3d40817` and release 1.0.1's those of `05c0bf1`; `views/` now holds those of run `a102` (release
+1.0.2).
 
 To rebuild, run `make signoff THREADS=8` in a clean checkout: it builds the layout and the views, then runs the
 sign-off command with `--record` and our own checks after it, one at a time. At 8 threads `a101` took 2 h 28 min to the views, 23 min for the sign-off
@@ -208,9 +209,10 @@ Every miss stands in `signoff/pending` with its figure and cause. Beside them:
   clean: 7 in a 60 by 20 um box of `release2`'s routed database and 3 in `r0`'s, mostly end-of-line keep-out on M3
   (`runs/repeat1.rst`). We have not found where its reader and the database disagree. Sign-off's routing check reads
   the nets through DEF and counts none.
-- Setup at SS has 2.5 ps left in release 1.0 and 0.5 ps in release 1.0.1, on bank 7's macro read data into its write
-  data, a path that rests on the macros' typical-only timing. Release 1.1's bank takes the parity decision off that
-  path.
+- Setup at SS had 2.5 ps left in release 1.0 and 0.5 ps in release 1.0.1, on bank 7's macro read data into its write
+  data, a path that rests on the macros' typical-only timing. Release 1.0.2 has 11.2 ps, on a fill pipeline path.
+- Each ECO round times the nets that it changes on their pins alone, so the flow needs later rounds to catch what a
+  round's own buffers cost on their real wires (release102).
 - Release 1.0's sustained figure is an average. A third of the random draws fall below 2.5 (worst 1.149), because the
   level-2 bank hash is linear in the region index and each bank replaces by one toggle. Release 1.1's RTL fixes both
   (worst draw 2.979) but has no layout yet.
