@@ -99,7 +99,23 @@ its nine cases first. We stopped the make 27 minutes into its route, so its exit
 database, GDS, netlist and parasitics were not touched, and the sign-off command had read them before.
 
 The other seven own checks then ran in one make, one at a time, with make told to keep the final database, GDS,
-netlist, parasitics and hand-off views (``-o``). They were still running when this record was written, and their results are not in it.
+netlist, parasitics and hand-off views (``-o``).
+
+================  =======  ===================================================================================
+check             result   figures
+================  =======  ===================================================================================
+bist_defects      pass     nine macros, one defect each, only the macro's own fail bit set (beside the sign-off
+                           command)
+final_floorplan   pass     outline 420.12 x 105.03 um (4:1), utilization 53.3%, SLVT 3.6% of 75,218 cells
+final_scan        pass     12 chains of 890 or 891 flops (spread 0.11%), 8 lockup latches, shift through all
+                           chains at once in 1,147 cycles
+final_clocks      pass     skew 43.0 ps at SS (58.8); macro leads 64.0 to 104.9 ps, every one within 15 ps of its
+                           aim, the widest bank 6 at 13.6 ps
+xcheck            pass     no control output unknown after reset (19 of 19)
+ir_bist           pass     77.1 mW with every macro under BIST, VDD 1.83% (12.8 mV), VSS 1.42% (9.9 mV)
+check_views       pass     abstract, three models and three SDC files against the RTL's ports
+scan_capture      running  still running at this commit
+================  =======  ===================================================================================
 
 The Makefile runs the own checks one at a time again, after the sign-off command (``5b697b3``).
 
@@ -128,7 +144,7 @@ Not run
 
 - No clean rebuild of ``5b697b3`` or ``3d3b6f3``. The stages before the second ECO round came from the clean clone of
   ``d07ae14``, and the later stages from ``155c708`` and ``ab7e762`` in the same folder.
-- The seven own checks after the sign-off command, as above.
+- ``scan_capture`` had not ended at this commit.
 
 The layout picture is ``runs/a102/layout.png``, with the worst path of each mode at SS and FF, the summary of the final
 reports and each ECO round's report beside it. ``round1_func_SS.txt`` and ``round2_func_SS.txt`` are the worst paths

@@ -22,7 +22,9 @@ checks passed (`runs/release102.rst`).
 - The views of `a102` were committed at `3d3b6f3`, and `make signoff` then ran on the same build folder. Its own checks
   ran beside the sign-off command in parallel makes, which raced on the stage stamps and began to rebuild the layout.
   We stopped that make, so its exit status is not 0, and only `bist_defects` had passed. The other seven own checks
-  then ran one at a time on the same final database, with make told to keep it; they were still running at this commit. The Makefile runs them
+  then ran one at a time on the same final database, with make told to keep it. Six passed (`final_floorplan`,
+  `final_scan`, `final_clocks`, `xcheck`, `ir_bist`, `check_views`), and `scan_capture` was still running at this
+  commit. The Makefile runs them
   one at a time again (`5b697b3`).
 - A clean rebuild of the final commit has not been run. Release 1.0.2 is therefore not signed off by the project's
   rule of one uninterrupted `make signoff` with SIGNOFF PASS, every own check passing and exit status 0.
@@ -54,7 +56,9 @@ run. Release 1.0.1's figures (`a101`, `b101`) are in `runs/release101.rst` and r
 | static IR drop | 3% at 1.25 times the larger workload (2.4% at the workload) | VDD 1.83% (12.8 mV), VSS 1.40% (9.8 mV) at the lookup workload | a102 |
 | power | | 84.9 mW on the workload run | a102 |
 | sign-off | SIGNOFF PASS | SIGNOFF PASS: 29 checks pass | a102 |
-| own checks | every one passes | `bist_defects` passed beside the sign-off command; the other seven ran afterwards, see Release 1.0.2 | a102 |
+| own checks | every one passes | seven of eight pass: `bist_defects` beside the sign-off command, the other six afterwards on the same final database; `scan_capture` still running at this commit | a102 |
+| scan | twelve chains within 2%, lockups | 12 chains of 890 or 891 flops (spread 0.11%), 8 lockups, shift through all chains passes (own check `final_scan`) | a102 |
+| clock leads of the macros | within 15 ps of each macro's aim | 64.0 to 104.9 ps, widest drift 13.6 ps (own check `final_clocks`) | a102 |
 
 The table of runs is `runs/runs.rst`. Release 1.0.2's run is recorded in `runs/release102.rst`, release 1.0.1's in
 `runs/release101.rst`, release 1.0's
