@@ -231,7 +231,7 @@ side acts still ends with a proper two-cycle ERROR. The AHB slave leaves its res
 stage that lowers the readies). A transfer whose address phase falls in the reset or in those three cycles gets ERROR,
 and the first transfer after them completes normally. ``ahb_hreadyout`` is high while the slave is idle, in reset too.
 At power-up the slave's state is undefined until the synchronized reset acts, so ``ahb_hreadyout`` and ``ahb_hresp``
-may show the end of a two-cycle ERROR up to edge 3 of the AHB reset.
+may show the end of a two-cycle ERROR up to edge 4 of the AHB reset.
 
 A reset of one side in the middle of a transfer ends it as follows. The held address, data and read words have no
 reset, so no side ever captures a mix.
