@@ -651,7 +651,7 @@ proof runs a second time on a copy of the RTL with one fault, where it must fail
      - a bank's ``lookup_valid`` equals the OR of its grants, and with it the row is the granted port's
      - ``lookup_valid`` without a request
 
-Four more proofs cover the MBIST start and the TAP reset across the crossing between ``tck`` and ``core_clk``. In RTL
+Five more proofs cover the MBIST start and the TAP reset across the crossing between ``tck`` and ``core_clk``. In RTL
 simulation both bits of a crossing move in one step, so these cases never show in the bench.
 
 - ``mbist_start`` and ``mbist_wait`` take the controller with a synchronizer model whose first stage may keep the old
@@ -660,11 +660,13 @@ simulation both bits of a crossing move in one step, so these cases never show i
   with abort clear, as ``tap_start`` shows. A run level that rises with the controller idle starts a run within four
   cycles, a run starts only so, and a run stops before the end of its march only for an abort level raised after its
   start.
-- ``tap_start`` and ``tap_reset`` take the TAP from ``trst_n`` low, with ``tms``, ``tdi`` and the core's levels free.
-  The run level rises only on an update that writes start 1 over start 0 with abort 0, so 11 and then 01 starts
-  nothing. Until the state leaves Test-Logic-Reset every other TAP register holds its reset value, so the release of
-  ``trst_n`` changes no register but the state. These two use ``abc pdr``, since ``tck`` runs free against the
-  solver's steps and k-induction does not close.
+- ``tap_start``, ``tap_reset`` and ``tap_done`` take the TAP from ``trst_n`` low, with ``tms``, ``tdi`` and the
+  core's levels free. The run level rises only on an update that writes start 1 over start 0 with abort 0, so 11 and
+  then 01 starts nothing. Until the state leaves Test-Logic-Reset every other TAP register holds its reset value, so
+  the release of ``trst_n`` changes no register but the state. Once the synchronized done has been low, ``done_seen``
+  stays low until the next rise of done outside Test-Logic-Reset, and that rise copies the result, so a run whose done
+  falls only after the TAP has entered Test-Logic-Reset is copied at its end. These three use ``abc pdr``, since
+  ``tck`` runs free against the solver's steps and k-induction does not close.
 
 .. list-table::
    :header-rows: 1
@@ -685,6 +687,9 @@ simulation both bits of a crossing move in one step, so these cases never show i
    * - ``tap_reset``
      - the result copy and ``done_seen`` load in Test-Logic-Reset
      - ``done_seen`` leaves reset at the first ``tck`` edge
+   * - ``tap_done``
+     - ``done_seen`` holds in Test-Logic-Reset
+     - ``done_seen`` stays high through a run whose done fell in Test-Logic-Reset, and its result is never copied
 
 The bank proof leaves the macro's read data free. Each proof takes one module alone and says nothing about the rest
 of the block. A synchronizer model can only stand for the skew and metastability that it allows, here up to two

@@ -154,7 +154,7 @@ reason = "the read word, held until the request falls and taken by the AHB side 
 [[crossing]]
 scheme = "other"
 from = ["trst_n"]
-reason = "the TAP's asynchronous reset, as IEEE 1149.1 defines it; every TAP register but the state holds its reset value in Test-Logic-Reset (proof tap_reset), and the state leaves it only on a tck edge with tms low, which the tester holds high across the release, so the release needs no synchronizer"
+reason = "the TAP's asynchronous reset, as IEEE 1149.1 defines it; after trst_n every TAP register but the state keeps its reset value until the TAP leaves Test-Logic-Reset (proof tap_reset), and the state leaves it only on a tck edge with tms low, which the tester holds high across the release, so the release needs no synchronizer"
 
 # lowest of the workload's 128 draws on each seed (release 1.1, runs hash1 and hash2); rarer draws
 # whose hot sets share 16 or 32 rows can fall below 2.5, and the requirement is the average

@@ -3,7 +3,7 @@
 # fault, where it must fail.
 
 FORMAL_BUILD := build/formal
-FORMAL_PROOFS := bank_reserved mbist_mode port_request sched_lookup mbist_start mbist_wait tap_start tap_reset
+FORMAL_PROOFS := bank_reserved mbist_mode port_request sched_lookup mbist_start mbist_wait tap_start tap_reset tap_done
 FORMAL_FAULT_bank_reserved := rtl/pwc_bank.v|s/wire age_limit_next = ~age_clear \& /wire age_limit_next = /
 FORMAL_FAULT_mbist_mode := rtl/pwc_mbist.v|s/(bist_mode \& (phase != PHASE_FINISH))/bist_mode/
 FORMAL_FAULT_sched_lookup := rtl/pwc_sched.v|s/assign lookup_valid\[b\] = available \& (|request);/assign lookup_valid[b] = available;/
@@ -11,7 +11,8 @@ FORMAL_FAULT_port_request := rtl/pwc_port.v|s/a_request <= a_request \& {8{~inva
 FORMAL_FAULT_mbist_start := rtl/pwc_mbist.v|s/run_sync \& ~run_seen;/run_sync \& ~run_seen \& ~abort_sync;/
 FORMAL_FAULT_mbist_wait := rtl/pwc_mbist.v|s/if (waited \& abort_sync)/if (abort_sync)/
 FORMAL_FAULT_tap_start := rtl/pwc_tap.v|s/(~mbist_start \& ~dr_shift\[1\])/(~mbist_start)/
-FORMAL_FAULT_tap_reset := rtl/pwc_tap.v|s/end else if (state != TEST_LOGIC_RESET) begin/end else begin/
+FORMAL_FAULT_tap_reset := rtl/pwc_tap.v|s/end else if (state != TEST_LOGIC_RESET) begin/end else if (trst_n) begin/
+FORMAL_FAULT_tap_done := rtl/pwc_tap.v|s/done_seen <= done_seen \& done_sync;/done_seen <= done_seen;/
 
 .PHONY: formal
 
@@ -28,10 +29,11 @@ formal:
 	    mbist_wait) fault='$(FORMAL_FAULT_mbist_wait)' ;; \
 	    tap_start) fault='$(FORMAL_FAULT_tap_start)' ;; \
 	    tap_reset) fault='$(FORMAL_FAULT_tap_reset)' ;; \
+	    tap_done) fault='$(FORMAL_FAULT_tap_done)' ;; \
 	  esac; \
 	  case $$proof in \
 	    mbist_start | mbist_wait) script=mbist_crossing ;; \
-	    tap_start | tap_reset) script=tap ;; \
+	    tap_start | tap_reset | tap_done) script=tap ;; \
 	    *) script=$$proof ;; \
 	  esac; \
 	  source=$${fault%%|*}; \
