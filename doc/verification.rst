@@ -88,8 +88,9 @@ Runs
        a bank fill under a lookup every cycle and an invalidation that matches nothing accepted 4 to 14
        cycles after it, in every bank in the cycles in which the fill's read and its write reserve the
        bank, the fill dropped up to the 12th cycle and written from the 13th, every lookup answered and a
-       second fill under load after the sweep written; in a row of each bank, the way of the last hit kept
-       and the other replaced by a fill, two fills without a hit between replacing the same way, a way
+       second fill under load after the sweep written; in each bank on a row and on its complement, so
+       that every row address bit is set in one of them, the way of the last hit kept and the other
+       replaced by a fill, two fills without a hit between replacing the same way, a way
        removed by a by-VA sweep taken by the next fill although the row's last hit named it, and two fills
        of new keys accepted in consecutive cycles into a row with one free way, the second replacing the
        older key because it merges into the row that the first wrote; the enabled cycles of every macro over idle
@@ -593,7 +594,26 @@ Sign-off's mutants check runs the twelve runs against 30 mutants drawn over
 all modules and 20 in control logic. Run ``mut1`` caught 28 of 30 and 19 of
 20, and runs ``hash1`` and ``hash3`` the same on release 1.1. The bank macro's chip enable
 with ``fill_do_read`` stuck at 1 is caught by the macro enable check of the
-``fills`` run. Three survivors stay:
+``fills`` run.
+
+A later draw (``signoff run signoff/pwc.toml --only bench,mutants``) caught
+27 of 30 and 18 of 20. Besides the three survivors below it left two more:
+
+- ``tag_row[4]`` of bank 6 stuck at 0, which records a hit's way in the
+  replacement bit of the wrong row. The replacement check of the ``fills``
+  run used one row in each bank, and bank 6's row 47 has bit 4 clear. The
+  check now runs in each bank on that row and on its complement. A copy of
+  the RTL with ``tag_row[4]`` held at 0 in every bank fails the ``fills`` run
+  with 32 errors, four in each bank, the first being::
+
+      error: cycle 24186: replaced by key 4, bank 0 row 58 key 0: walker 1 level-2 lookup of va a030d2600000 asid 0d0d vmid 0042 gave hit 1 level 2 ptr 000090000, expected hit 0 level 2 ptr 000000000
+
+- ``phase == PHASE_WAIT`` stuck at 1 in the MBIST controller's ``waited``,
+  which no test answers yet.
+
+With the new check the draw catches 28 of 30 and 18 of 20, all twelve runs
+pass, and the ``fills`` run grows from 31,730 to 39,434 core cycles. Three
+survivors stay from earlier runs:
 
 .. list-table::
    :header-rows: 1

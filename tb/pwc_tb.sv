@@ -2630,41 +2630,47 @@ module pwc_tb;
   // way; fills leave the bit alone; a way removed by a sweep is free even
   // when the bit names it; and of two fills of one row accepted in
   // consecutive cycles, the second merges into the row that the first wrote.
+  // Each bank runs it on a row and on the row's complement, so that every
+  // row address bit is seen set and clear, and a hit recorded in the wrong
+  // row changes a victim.
   task automatic test_replacement();
+    for (int b = 0; b < 8; b++)
+      for (int side = 0; side < 2; side++) begin
+        bit [5:0] row;
+        row = 6'(5 + 7 * b);
+        replacement_row(3'(b), (side == 0) ? row : ~row);
+      end
+  endtask
+
+  task automatic replacement_row(bit [2:0] bank, bit [5:0] row);
     int done_cycles;
-    for (int b = 0; b < 8; b++) begin
-      bit [2:0] bank;
-      bit [5:0] row;
-      bank = 3'(b);
-      row = 6'(5 + 7 * b);
-      invalidate(2'd3, 16'h0, 16'h0, 27'h0, done_cycles);
-      fill_row_key(bank, row, 0);
-      fill_row_key(bank, row, 1);
-      expect_row_key(bank, row, 0, 1'b1, "two keys in a row");
-      expect_row_key(bank, row, 1, 1'b1, "two keys in a row");
-      expect_row_key(bank, row, 0, 1'b1, "two keys in a row");
-      // the last hit is key 0 in way 0, so keys 2 and 3 each take way 1
-      fill_row_key(bank, row, 2);
-      fill_row_key(bank, row, 3);
-      expect_row_key(bank, row, 1, 1'b0, "replaced by key 2");
-      expect_row_key(bank, row, 2, 1'b0, "replaced by key 3, fills leave the bit");
-      expect_row_key(bank, row, 0, 1'b1, "kept by its hit");
-      expect_row_key(bank, row, 3, 1'b1, "key 3 in way 1");
-      // the last hit is key 3 in way 1
-      fill_row_key(bank, row, 4);
-      expect_row_key(bank, row, 0, 1'b0, "replaced by key 4");
-      expect_row_key(bank, row, 4, 1'b1, "key 4 in way 0");
-      expect_row_key(bank, row, 3, 1'b1, "kept by its hit");
-      // key 3 in way 1 was hit last; a by-VA sweep removes it and key 5 takes its way
-      invalidate(2'd2, VMID_MAIN, REPLACEMENT_ASID, row_key(bank, row, 3), done_cycles);
-      fill_row_key(bank, row, 5);
-      expect_row_key(bank, row, 3, 1'b0, "removed by the sweep");
-      expect_row_key(bank, row, 4, 1'b1, "kept through the sweep and a fill");
-      expect_row_key(bank, row, 5, 1'b1, "key 5 in the way that the sweep freed");
-      // key 5 in way 1 is the last hit; the sweep removes it, so way 1 is free
-      invalidate(2'd2, VMID_MAIN, REPLACEMENT_ASID, row_key(bank, row, 5), done_cycles);
-      test_written_row_merge(bank, row);
-    end
+    invalidate(2'd3, 16'h0, 16'h0, 27'h0, done_cycles);
+    fill_row_key(bank, row, 0);
+    fill_row_key(bank, row, 1);
+    expect_row_key(bank, row, 0, 1'b1, "two keys in a row");
+    expect_row_key(bank, row, 1, 1'b1, "two keys in a row");
+    expect_row_key(bank, row, 0, 1'b1, "two keys in a row");
+    // the last hit is key 0 in way 0, so keys 2 and 3 each take way 1
+    fill_row_key(bank, row, 2);
+    fill_row_key(bank, row, 3);
+    expect_row_key(bank, row, 1, 1'b0, "replaced by key 2");
+    expect_row_key(bank, row, 2, 1'b0, "replaced by key 3, fills leave the bit");
+    expect_row_key(bank, row, 0, 1'b1, "kept by its hit");
+    expect_row_key(bank, row, 3, 1'b1, "key 3 in way 1");
+    // the last hit is key 3 in way 1
+    fill_row_key(bank, row, 4);
+    expect_row_key(bank, row, 0, 1'b0, "replaced by key 4");
+    expect_row_key(bank, row, 4, 1'b1, "key 4 in way 0");
+    expect_row_key(bank, row, 3, 1'b1, "kept by its hit");
+    // key 3 in way 1 was hit last; a by-VA sweep removes it and key 5 takes its way
+    invalidate(2'd2, VMID_MAIN, REPLACEMENT_ASID, row_key(bank, row, 3), done_cycles);
+    fill_row_key(bank, row, 5);
+    expect_row_key(bank, row, 3, 1'b0, "removed by the sweep");
+    expect_row_key(bank, row, 4, 1'b1, "kept through the sweep and a fill");
+    expect_row_key(bank, row, 5, 1'b1, "key 5 in the way that the sweep freed");
+    // key 5 in way 1 is the last hit; the sweep removes it, so way 1 is free
+    invalidate(2'd2, VMID_MAIN, REPLACEMENT_ASID, row_key(bank, row, 5), done_cycles);
+    test_written_row_merge(bank, row);
   endtask
 
   // Keys 6 and 7 from two walkers, accepted in consecutive cycles, into a
