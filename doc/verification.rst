@@ -593,7 +593,8 @@ Sign-off's mutants check runs the twelve runs against 30 mutants drawn over
 all modules and 20 in control logic. Run ``mut1`` caught 28 of 30 and 19 of
 20, and runs ``hash1`` and ``hash3`` the same on release 1.1. The bank macro's chip enable
 with ``fill_do_read`` stuck at 1 is caught by the macro enable check of the
-``fills`` run. Three survivors stay:
+``fills`` run. Three survivors stay, and the control draw on the current RTL
+leaves a fourth, mutant 101 in the MBIST controller:
 
 .. list-table::
    :header-rows: 1
@@ -616,6 +617,16 @@ with ``fill_do_read`` stuck at 1 is caught by the macro enable check of the
        fill loads it with zero as it starts.
    * - ``asid_equal`` stuck at 1 in a walk slot's by-ASID match
      - It only adds replays, which the specification allows without a limit.
+   * - ``phase == PHASE_WAIT`` stuck at 1 in the MBIST controller's ``waited``
+     - ``waited`` is then also true in the cycle after the wait, where
+       ``wait_count`` is still 3. After a start that is the first march
+       cycle, and ``bist_clear`` stays high for one more cycle, in which no
+       read is in flight, so every sticky fail bit stays 0. After an abort
+       read in the wait it is the first drain cycle, and ``bist_mode`` would
+       rise only if abort were high in the fourth wait cycle and low in the
+       fifth, which the crossing cannot deliver. After a reset of two cycles
+       or more it is a reset cycle. Proof ``mbist_waited`` below shows that
+       no output changes.
 
 The ``fills`` run drives the nearest state that the ports reach for the two
 bank survivors: in every bank the flush meets a fill in the cycle in which
@@ -690,6 +701,29 @@ simulation both bits of a crossing move in one step, so these cases never show i
    * - ``tap_done``
      - ``done_seen`` holds in Test-Logic-Reset
      - ``done_seen`` stays high through a run whose done fell in Test-Logic-Reset, and its result is never copied
+
+``mbist_waited`` takes the controller beside a copy of it with the fourth survivor above, which ``make formal`` makes
+from the RTL by ``sed``. Both get the same levels through one synchronizer model, under the assumptions of
+``mbist_start``, and the reset at the controller lasts two cycles or more (the core reset's minimum gives three there).
+Both start from zeros. Every output must be equal in every cycle except ``bist_clear``, which the copy holds high for
+a second cycle at the start of every march. In its place the proof compares the sticky fail bit that the clear resets
+in an SRAM wrapper's comparator, with the read compare free. It passes with ``abc pdr`` in about 80 s. We also ran
+three variants to see it fail:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - variant
+     - result
+   * - levels that may change in any cycle (the faulty copy in ``make formal``)
+     - fails at step 10. An abort level that is high for two cycles reaches the controller high in the
+       fourth wait cycle and low in the fifth, and the copy raises ``bist_mode_next`` in the first drain cycle.
+   * - no minimum reset length
+     - fails at step 14. A one-cycle reset in the third wait cycle leaves ``wait_count`` at 3 in the first idle
+       cycle, where the copy raises ``bist_mode_next``.
+   * - ``bist_clear`` compared as well
+     - fails at step 17, the second march cycle of a run started with abort clear.
 
 The bank proof leaves the macro's read data free. Each proof takes one module alone and says nothing about the rest
 of the block. A synchronizer model can only stand for the skew and metastability that it allows, here up to two

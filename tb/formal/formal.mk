@@ -1,9 +1,10 @@
 # PROOFS
-# Each proof runs on the RTL, and then on a copy of the RTL with one known
-# fault, where it must fail.
+# Each proof runs on the RTL, and then on a copy of the RTL or of its
+# harness with one known fault, where it must fail. mbist_waited compares
+# the controller with a copy of it that carries a surviving mutant.
 
 FORMAL_BUILD := build/formal
-FORMAL_PROOFS := bank_reserved mbist_mode port_request sched_lookup mbist_start mbist_wait tap_start tap_reset tap_done
+FORMAL_PROOFS := bank_reserved mbist_mode port_request sched_lookup mbist_start mbist_wait tap_start tap_reset tap_done mbist_waited
 FORMAL_FAULT_bank_reserved := rtl/pwc_bank.v|s/wire age_limit_next = ~age_clear \& /wire age_limit_next = /
 FORMAL_FAULT_mbist_mode := rtl/pwc_mbist.v|s/(bist_mode \& (phase != PHASE_FINISH))/bist_mode/
 FORMAL_FAULT_sched_lookup := rtl/pwc_sched.v|s/assign lookup_valid\[b\] = available \& (|request);/assign lookup_valid[b] = available;/
@@ -13,6 +14,8 @@ FORMAL_FAULT_mbist_wait := rtl/pwc_mbist.v|s/if (waited \& abort_sync)/if (abort
 FORMAL_FAULT_tap_start := rtl/pwc_tap.v|s/(~mbist_start \& ~dr_shift\[1\])/(~mbist_start)/
 FORMAL_FAULT_tap_reset := rtl/pwc_tap.v|s/end else if (state != TEST_LOGIC_RESET) begin/end else if (trst_n) begin/
 FORMAL_FAULT_tap_done := rtl/pwc_tap.v|s/done_seen <= done_seen \& done_sync;/done_seen <= done_seen;/
+FORMAL_FAULT_mbist_waited := tb/formal/mbist_waited.v|s/assume (quiet >= 4.d8);/assume (quiet >= 0);/
+FORMAL_MUTANT_mbist_waited := s/^module pwc_mbist (/module pwc_mbist_mutant (/;s/waited = (phase == PHASE_WAIT) \& /waited = /
 
 .PHONY: formal
 
@@ -30,7 +33,14 @@ formal:
 	    tap_start) fault='$(FORMAL_FAULT_tap_start)' ;; \
 	    tap_reset) fault='$(FORMAL_FAULT_tap_reset)' ;; \
 	    tap_done) fault='$(FORMAL_FAULT_tap_done)' ;; \
+	    mbist_waited) fault='$(FORMAL_FAULT_mbist_waited)' ;; \
 	  esac; \
+	  if [ $$proof = mbist_waited ]; then \
+	    sed '$(FORMAL_MUTANT_mbist_waited)' rtl/pwc_mbist.v > $(FORMAL_BUILD)/src/pwc_mbist_mutant.v; \
+	    if [ $$(diff rtl/pwc_mbist.v $(FORMAL_BUILD)/src/pwc_mbist_mutant.v | grep -c '^>') -ne 2 ]; then \
+	      echo "formal $$proof: FAIL, the mutant copy of rtl/pwc_mbist.v is not as expected"; exit 1; \
+	    fi; \
+	  fi; \
 	  case $$proof in \
 	    mbist_start | mbist_wait) script=mbist_crossing ;; \
 	    tap_start | tap_reset | tap_done) script=tap ;; \

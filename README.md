@@ -188,7 +188,7 @@ project's sign-off) and, for the protocol models only, Debian's `rumur`.
 | command | what it does |
 |---|---|
 | `make test` | the CI test: `signoff run --only lock,design,bench,coverage,mutants`, the proofs, the flow through placement with scan, the floorplan and scan checks and `signoff run --early` on the placed database |
-| `make formal` | the SymbiYosys proofs of `tb/formal/`, each also on a copy of the RTL with one fault, where it must fail |
+| `make formal` | the SymbiYosys proofs of `tb/formal/`, each also on a copy of the RTL or of its harness with one fault, where it must fail |
 | `make place`, `make reports` | synthesis to placement into `build/pwc/`, and timing per mode and corner with the layout picture |
 | `make cts`, `make global_route`, `make route`, `make finish` | clock tree, global and detailed routing, and the final database, GDS, netlist and parasitics |
 | `make macro_paths` | the worst paths into and out of the macros at SS on global routes |
