@@ -7,13 +7,14 @@ clocks and resets, the port budgets, the power connection, test access and the h
 protocol are in the interface note (Methone-PWC interface), the budgets and floorplan in the specification
 (Methone-PWC specification).
 
-The views under ``views/`` are those of run ``a102`` (release 1.0.2). The outline, the pin spans and the clock
+The views under ``views/`` are those of run ``a103`` (release 1.0.3). The outline, the pin spans and the clock
 arrivals below are read from them. The port timing table, the macro clock leads, the power and scan figures and the
-known limits are still those of ``release2`` (release 1.0), which we have not read again on ``a102``. Its sign-off
-figures are in the README and its run record (release102). Release 1.0.2 is release 1.0.1 with the MBIST crossing fix
-(BIST note, MBIST_CTRL), and its ports and outline are release 1.0's. Its west-edge pins moved by a few microns, since
-the pin placer follows placement. Release 1.0's views are those of commit ``3d40817`` and release 1.0.1's those of
-``05c0bf1``.
+known limits are still those of ``release2`` (release 1.0), which we have not read again on ``a103``. Its sign-off
+figures are in the README and its run record (release103). Release 1.0.3 is release 1.0.1 with the MBIST crossing fix
+(BIST note, MBIST_CTRL) and the TAP's ``done_seen`` mend (BIST note, resets), and its ports and outline are release
+1.0's. Its west-edge pins moved by a few microns in release 1.0.2, since the pin placer follows placement; release
+1.0.3 changes wires alone and leaves the abstract as it was. Release 1.0's views are those of commit ``3d40817``,
+release 1.0.1's those of ``05c0bf1`` and release 1.0.2's those of ``3d3b6f3``.
 
 Outline and pins
 ----------------
@@ -23,10 +24,10 @@ is 424.44 x 109.35 um (46,413 um2) around a core of 420.12 x 105.03 um, as in ev
 since a flip would carry the south pins north or the west pins east. The abstract therefore declares no symmetry.
 
 Every signal pin is a 24 nm wide, 84 nm deep shape on the die edge. The west edge uses M4 and the south and north
-edges M5. The spans are those of the pin centres in the abstract of ``a102``.
+edges M5. The spans are those of the pin centres in the abstract of ``a103``, equal to ``a102``'s.
 
 ==============================  ======  =====  ============================  =====
-pins                            edge    layer  span in a102 (um)             count
+pins                            edge    layer  span in a103 (um)             count
 ==============================  ======  =====  ============================  =====
 ``wlk0_*``                      south   M5     x 91.8 to 106.1               150
 ``wlk1_*``                      south   M5     x 177.9 to 192.2              150
@@ -68,8 +69,8 @@ port          frequency  period     uncertainty    domain                   mean
   core takes requests again (specification, Clocks and crossings). ``tck`` runs at half the ``core_clk`` frequency or
   slower, which the MBIST start's proof assumes.
 - The mean register arrival is the block's insertion delay from its clock pin, taken from the header of each timing
-  model (views of ``a102``, no driver on the clock pin). The port budgets count from it. For a rising ``core_clk``
-  the model's clock tree arcs span 249.3 to 375.9 ps at SS.
+  model (views of ``a103``, no driver on the clock pin). The port budgets count from it. For a rising ``core_clk``
+  the model's clock tree arcs span 254.0 to 379.6 ps at SS.
 - The tree stage gives each macro its own clock lead, aimed from the macro's paths, and the early clock gives the
   macro's inputs their hold. In ``release2`` the macros are clocked 45.9 to 93.2 ps ahead of the registers' mean at SS
   against aims of 44.6 to 91.1 ps (own check ``final_clocks``). Every lead is within the check's window of 15 ps

@@ -14,11 +14,11 @@ pwc,core_area_um2,44125.2
 pwc,die_area_um2,46412.5
 pwc,excepted_endpoints,926
 pwc,exceptions,24
-pwc,hold_slack_ns,0.010079
+pwc,hold_slack_ns,0.010168
 pwc,max_delays_ns,1.176
 pwc,period_ns,1.176
-pwc,power_mw,84.8541
-pwc,setup_slack_ns,0.011228
-pwc,synth_cells,72089
+pwc,power_mw,84.8547
+pwc,setup_slack_ns,0.011281
+pwc,synth_cells,72035
 pwc,timed_endpoints,72237
-pwc,wire_length_um,674476
+pwc,wire_length_um,674473

@@ -7,60 +7,58 @@ invalidation removes a pointer that it used. Level-0 pointers live in a fully as
 level-2 pointers in eight 64x256 SRAM banks, and per-identifier sharing hints in a 256x32 SRAM written over AHB-Lite.
 MBIST for all nine macros runs from an IEEE 1149.1 TAP.
 
-<img src="runs/a102/layout.png" alt="placed cells and macros of the final layout of release 1.0.2, run a102" width="640">
+<img src="runs/a103/layout.png" alt="placed cells and macros of the final layout of release 1.0.3, run a103" width="640">
 
-Release 1.0.2 is release 1.0.1's RTL with the MBIST crossing fix (`runs/cdc1.rst`): the TAP decides whether a start
-counts and sends the controller one run level, the controller reads abort from the fourth cycle of a run, and the TAP
-holds its result copy in Test-Logic-Reset. Four proofs in `tb/formal` cover the two faults. Its layout is run `a102`,
-and the sign-off command on it, inside `make signoff THREADS=8` at commit `3d3b6f3`, ends **SIGNOFF PASS** with 29
-checks passed (`runs/release102.rst`).
+Release 1.0.3 is release 1.0.2 with the TAP's `done_seen` mended: in Test-Logic-Reset it may fall, never rise, so a
+run whose done falls after a reset of the TAP by TMS is copied at its end (BIST note, resets). Proof `tap_done` in
+`tb/formal` covers it, beside the four proofs of release 1.0.2's MBIST crossing fix. Its layout is release 1.0.2's
+(run `a102`) with metal ECO `m1`, which moves one input of the gate before `done_seen` and adds, moves or resizes
+no cell. The sign-off command on it, run `a103` inside `make signoff THREADS=8` at commit `31f1166` with the earlier
+stages kept, ends **SIGNOFF PASS** with 30 checks passed, `frozen` among them (`runs/release103.rst`).
 
-- `a102` began as `make signoff THREADS=8` in a clean clone of `d07ae14`. After its first ECO round the final reports
-  read -84.2 ps of setup at SS, from a hold buffer that the round had put on a long input net, so we stopped it before
-  the sign-off command. The flow now runs the ECO round twice more, each on the last round's routed result
-  (`155c708`, `ab7e762`), and `a102` continued in the same build folder from its first round's routed database.
-- The views of `a102` were committed at `3d3b6f3`, and `make signoff` then ran on the same build folder. Its own checks
-  ran beside the sign-off command in parallel makes, which raced on the stage stamps and began to rebuild the layout.
-  We stopped that make, so its exit status is not 0, and only `bist_defects` had passed. The other seven own checks
-  then ran one at a time on the same final database, with make told to keep it. Six passed (`final_floorplan`,
-  `final_scan`, `final_clocks`, `xcheck`, `ir_bist`, `check_views`), and `scan_capture` was still running at this
-  commit. The Makefile runs them
-  one at a time again (`5b697b3`).
-- A clean rebuild of the final commit has not been run. Release 1.0.2 is therefore not signed off by the project's
-  rule of one uninterrupted `make signoff` with SIGNOFF PASS, every own check passing and exit status 0.
+- The layout still starts from release 1.0.2's netlist: the flow synthesizes a copy of the RTL with release 1.0.2's
+  TAP, which `flow/eco/m1_base.patch` restores, for the floorplan, and the RTL itself for `synth.v`, which sign-off
+  compares with the final netlist. `flow/eco/m1.tcl` makes the change on the third ECO round's routed database. On
+  main these two files stand outside the build: they run at `31f1166`, release 1.0.3's flow, and a layout of main's
+  RTL needs neither.
+- `a103` ran in `a102`'s build folder and kept its stages up to the third ECO round (make's `-o`), and `a102` was
+  itself built in steps (`runs/release102.rst`). So no uninterrupted clean `make signoff` of release 1.0.3 has run,
+  and by the project's rule it is not signed off yet. Every own check passed
+  on `a103`, one at a time after the sign-off command, and that make ended with exit status 0.
 
 Releases 1.0 (run `release2`) and 1.0.1 (runs `a101` and `b101`, two clean runs with equal layouts) are signed off,
-without the MBIST crossing fix. Main carries release 1.1's RTL with the same fix and the same flow, which no
-layout run has built yet (Release 1.1 below).
+without either TAP fix. Main carries release 1.1's RTL with both fixes and the same flow, which no layout run has
+built yet (Release 1.1 below).
 
 ## Targets and results
 
-Figures are from release 1.0.2's run `a102` and its sign-off command at `3d3b6f3`, unless the row names another
+Figures are from release 1.0.3's run `a103` and its sign-off command at `31f1166`, unless the row names another
 run. Release 1.0.1's figures (`a101`, `b101`) are in `runs/release101.rst` and release 1.0's (`release2`,
 `signoff8`) in `runs/release2.rst`.
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| core clock | 850 MHz at SS, 3% uncertainty, 5% OCV | func and mbist: +11.2 ps at SS, +153.1 ps at TT, +214.2 ps at FF; shift: +463.7 ps at SS, +583.7 ps at FF; TNS 0 | a102 |
-| hold | 8 ps uncertainty | func and mbist: +27.7 ps at SS, +10.1 ps at FF; shift: +10.4 ps at SS, +10.1 ps at FF | a102 |
-| slew, capacitance | Liberty's limits | sign-off's `electrical` passes 19 of 19 | a102 |
-| lookups per cycle, sustained | at least 2.5 on average over random bases | 2.714 over 128 draws, worst draw 1.149. Release 1.1's RTL: 3.202, worst 2.979; on a second seed 3.200, worst 3.010 | a102; hash1, hash2 |
-| lookups per cycle, peak | at least 4.0 | 4.0 | a102 |
-| hit latency | at most 6 cycles | 5 | a102 |
-| replay latency | at most 1 cycle | 1 | a102 |
-| invalidation by identifier | at most 136 cycles | 129 | a102 |
-| MBIST | at most 10,000 core cycles, pass/fail per macro | 5,123; nine defects through the TAP on the routed netlist, each setting only its macro's bit (own check `bist_defects`) | a102 |
-| cells | about 50,000 | 72,089 after synthesis (over the estimate); release 1.1's RTL 75,861 | a102; l14 |
-| outline | 4:1 at 53% | core 420.12 x 105.03 um, 53.3% after routing; die 46,413 um2 | a102 |
-| routing | M2 to M7, clean | `router_violations` 0, DRC 0; each ECO round's route ended at 0 | a102 |
-| static IR drop | 3% at 1.25 times the larger workload (2.4% at the workload) | VDD 1.83% (12.8 mV), VSS 1.40% (9.8 mV) at the lookup workload | a102 |
-| power | | 84.9 mW on the workload run | a102 |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS: 29 checks pass | a102 |
-| own checks | every one passes | seven of eight pass: `bist_defects` beside the sign-off command, the other six afterwards on the same final database; `scan_capture` still running at this commit | a102 |
-| scan | twelve chains within 2%, lockups | 12 chains of 890 or 891 flops (spread 0.11%), 8 lockups, shift through all chains passes (own check `final_scan`) | a102 |
-| clock leads of the macros | within 15 ps of each macro's aim | 64.0 to 104.9 ps, widest drift 13.6 ps (own check `final_clocks`) | a102 |
+| core clock | 850 MHz at SS, 3% uncertainty, 5% OCV | func and mbist: +11.3 ps at SS, +152.3 ps at TT, +213.0 ps at FF; shift: +463.7 ps at SS, +583.7 ps at FF; TNS 0 | a103 |
+| hold | 8 ps uncertainty | func and mbist: +27.7 ps at SS, +10.2 ps at FF; shift: +13.6 ps at SS, +10.2 ps at FF | a103 |
+| slew, capacitance | Liberty's limits | sign-off's `electrical` passes 19 of 19 | a103 |
+| lookups per cycle, sustained | at least 2.5 on average over random bases | 2.714 over 128 draws, worst draw 1.149. Release 1.1's RTL: 3.202, worst 2.979; on a second seed 3.200, worst 3.010 | a103; hash1, hash2 |
+| lookups per cycle, peak | at least 4.0 | 4.0 | a103 |
+| hit latency | at most 6 cycles | 5 | a103 |
+| replay latency | at most 1 cycle | 1 | a103 |
+| invalidation by identifier | at most 136 cycles | 129 | a103 |
+| MBIST | at most 10,000 core cycles, pass/fail per macro | 5,123; nine defects through the TAP on the routed netlist, each setting only its macro's bit (own check `bist_defects`) | a103 |
+| cells | about 50,000 | 72,035 in the RTL's synthesis, as sign-off counts them (over the estimate); the layout's base netlist is release 1.0.2's, 72,089; release 1.1's RTL 75,861 | a103; l14 |
+| outline | 4:1 at 53% | core 420.12 x 105.03 um, 53.3% after routing; die 46,413 um2 | a103 |
+| routing | M2 to M7, clean | `router_violations` 0, DRC 0; each ECO round's route and the metal ECO's ended at 0 | a103 |
+| static IR drop | 3% at 1.25 times the larger workload (2.4% at the workload) | VDD 1.83% (12.8 mV), VSS 1.40% (9.8 mV) at the lookup workload | a103 |
+| power | | 84.9 mW on the workload run | a103 |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS: 30 checks pass, `frozen` among them | a103 |
+| own checks | every one passes | all eight pass, one at a time after the sign-off command; make exits 0 | a103 |
+| scan | twelve chains within 2%, lockups | 12 chains of 890 or 891 flops (spread 0.11%), 8 lockups, shift through all chains passes (own check `final_scan`) | a103 |
+| clock leads of the macros | within 15 ps of each macro's aim | 62.7 to 103.6 ps, widest drift 14.9 ps, bank 6 (own check `final_clocks`) | a103 |
 
-The table of runs is `runs/runs.rst`. Release 1.0.2's run is recorded in `runs/release102.rst`, release 1.0.1's in
+The table of runs is `runs/runs.rst`. Release 1.0.3's run is recorded in `runs/release103.rst`, release 1.0.2's in
+`runs/release102.rst`, release 1.0.1's in
 `runs/release101.rst`, release 1.0's
 in `runs/release2.rst` (the earlier `release1` in `runs/release1.rst`), the closure runs and trials in
 `runs/closure.rst`, the bench's in `runs/bench.rst` and the production tests' in `runs/test1.rst`. The
@@ -81,8 +79,8 @@ Delivered, built by `make handoff` from the release layout into `build/pwc/hando
 | timing models at SS, TT and FF | `pwc_SS.lib`, `pwc_TT.lib`, `pwc_FF.lib` | `views/` |
 
 The integration notes (`doc/integration.rst`) and the BIST note (`doc/bist.rst`) go with them. Release 1.0's views
-are those of commit `3d40817` and release 1.0.1's those of `05c0bf1`; `views/` now holds those of run `a102` (release
-1.0.2).
+are those of commit `3d40817`, release 1.0.1's those of `05c0bf1` and release 1.0.2's those of `3d3b6f3`; `views/`
+now holds those of run `a103` (release 1.0.3).
 
 To rebuild, run `make signoff THREADS=8` in a clean checkout: it builds the layout and the views, then runs the
 sign-off command with `--record` and our own checks after it, one at a time. At 8 threads `a101` took 2 h 28 min to the views, 23 min for the sign-off
@@ -94,7 +92,8 @@ committed.
 |---|---|---|---|
 | 1.0 | `be074a9` | `git checkout be074a9 && make signoff THREADS=8` | signed off on `release2` (`signoff8`); a clean rebuild gives another layout, see `runs/repeat1.rst` |
 | 1.0.1 | `05c0bf1` | `git checkout 05c0bf1 && make signoff THREADS=8` | signed off on `a101` and `b101`, two clean runs with equal layouts, each SIGNOFF PASS with exit status 0 |
-| 1.0.2 | `5b697b3` | `git checkout 5b697b3 && make signoff THREADS=8` | SIGNOFF PASS on `a102` at `3d3b6f3`, built in steps as above; no uninterrupted clean run yet |
+| 1.0.2 | `5b697b3` | `git checkout 5b697b3 && make signoff THREADS=8` | SIGNOFF PASS on `a102` at `3d3b6f3`, built in steps; no uninterrupted clean run yet |
+| 1.0.3 | `e249ec6` | `git checkout e249ec6 && make signoff THREADS=8` | SIGNOFF PASS on `a103` at `31f1166`, metal ECO `m1` on `a102`'s kept stages; no uninterrupted clean run yet |
 
 ## Release 1.1
 
@@ -165,6 +164,11 @@ The flow changed after `close1` in these places, each with a record in `runs/`:
   round times the nets that it changes on their pins alone. In `a102` a hold buffer of the first round on the 12 fF
   net of `mnt_va[21]` cost the walkers' folds 84.2 ps of setup at SS, and a slew buffer of the second round on a
   30 fF net cost an upper entry's clock gate 1.6 ps, which only the routed results showed (release102).
+- Release 1.0.3's flow (`31f1166`) synthesizes the RTL twice, once with release 1.0.2's TAP for the floorplan, and
+  runs metal ECO `m1` on the third round's routed database before the final stage. The router then also rerouted
+  27 nets that the ECO did not touch, clock roots and trunks among them, which moved bank 6's clock lead 1.3 ps
+  further from its aim (release103). `make signoff` takes `OWN_CHECK_ARGS`, which passes make's `-o` to the own
+  checks when they run on a kept layout.
 
 ## Layout of the repository
 
@@ -174,7 +178,7 @@ The flow changed after `close1` in these places, each with a record in `runs/`:
 | `tb/` | self-checking testbench `pwc_tb`, models of both SRAM macros and of the ICG cell, the benches of the own checks, and the proofs in `tb/formal/` |
 | `model/` | reference model used by the bench as its scoreboard, and the Murphi protocol models |
 | `constraints/` | SDC for the modes `func`, `mbist` and `shift`, and the shared port budgets |
-| `flow/` | our Tcl flow (Yosys, OpenROAD, KLayout), one database a stage, and our own checks |
+| `flow/` | our Tcl flow (Yosys, OpenROAD, KLayout), one database a stage, and our own checks; `flow/eco/` holds release 1.0.3's metal ECO, outside main's build |
 | `signoff/` | sign-off configuration, the locked limits, the bump points and the list of open items |
 | `doc/` | specification, interface, design review, integration, protocol model, BIST and verification notes |
 | `runs/` | run table and records, `signoff.csv` |
@@ -214,14 +218,20 @@ Every miss stands in `signoff/pending` with its figure and cause. Beside them:
   (`runs/repeat1.rst`). We have not found where its reader and the database disagree. Sign-off's routing check reads
   the nets through DEF and counts none.
 - Setup at SS had 2.5 ps left in release 1.0 and 0.5 ps in release 1.0.1, on bank 7's macro read data into its write
-  data, a path that rests on the macros' typical-only timing. Release 1.0.2 has 11.2 ps, on a fill pipeline path.
+  data, a path that rests on the macros' typical-only timing. Release 1.0.2 has 11.2 ps, on a fill pipeline path, and
+  release 1.0.3 11.3 ps, on that bank 7 path and the fill path alike.
 - Each ECO round times the nets that it changes on their pins alone, so the flow needs later rounds to catch what a
   round's own buffers cost on their real wires (release102).
 - Release 1.0's sustained figure is an average. A third of the random draws fall below 2.5 (worst 1.149), because the
   level-2 bank hash is linear in the region index and each bank replaces by one toggle. Release 1.1's RTL fixes both
   (worst draw 2.979) but has no layout yet.
-- Three mutants survive: two in the bank's fill arbitration that no input sequence reaches, and one in the walk slots
-  that only adds replays, which the specification allows (`runs/bench.rst`, mut1 and mut2).
+- Four mutants survive the current draw: two in the bank's fill arbitration that no input sequence reaches, one in
+  the walk slots that only adds replays, which the specification allows (`runs/bench.rst`, mut1 and mut2), and one in
+  the MBIST controller's wait that changes no output the block uses (proof `mbist_waited`). A fifth, a bank's row
+  register bit stuck at 0, was caught once the replacement check ran on every row bit (verification plan, mutants).
+  Release 1.0.3's bench lacks that check; its sign-off draw left survivors 19, 21, 94 and 100, the same four kinds.
+- Metal ECO `m1` rerouted 27 nets beside its own two, clock roots and trunks among them. Bank 6's clock lead now
+  drifts 14.9 ps from its aim, against the own check's window of 15 ps (release103).
 - No ATPG tool is installed, so stuck-at coverage is not measured. The chain shift and the scan capture through four
   banks pass on the routed netlist.
 - Every path through a macro rests on the macros' typical-only timing views, so those figures are estimates.
