@@ -181,6 +181,10 @@ reset              effect on a running BIST
                    for the run and its init as any other.
 =================  ==========================================================================================
 
+A TAP reset by TMS alone clears start and abort and selects IDCODE, but keeps the copy of the result. In
+Test-Logic-Reset the TAP still sees done fall, so a run whose start is followed at once by such a reset is copied
+when it ends, whatever the ratio of the clocks, and MBIST_STATUS then reads that run's result.
+
 Tests
 -----
 

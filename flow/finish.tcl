@@ -5,7 +5,7 @@ set_thread_count $::env(THREADS)
 suppress_message STA 1212
 
 # READ
-read_db $build/eco3/eco.odb
+read_db $build/m1/eco.odb
 foreach lib [concat $cell_libs(SS) $macro_libs] {
   read_liberty $lib
 }

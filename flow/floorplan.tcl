@@ -12,7 +12,7 @@ foreach lef [concat $cell_lefs $macro_lefs] {
 foreach lib [concat $cell_libs(SS) $macro_libs] {
   read_liberty $lib
 }
-read_verilog $build/synth.v
+read_verilog $build/base/synth.v
 link_design $design_top
 
 # OUTLINE

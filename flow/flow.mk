@@ -64,13 +64,32 @@ $(PWC_BUILD)/synth.v: $(call pwc_stamp,synth)
 	$(PWC_ENV) RTL_FILES="$(PWC_RTL)" yosys -c flow/synth.tcl > $(PWC_BUILD)/logs/synth.log 2>&1 \
 	  || (tail -20 $(PWC_BUILD)/logs/synth.log; exit 1)
 
+# BASE NETLIST
+# Release 1.0.3 is release 1.0.2's layout with one change of wires in the TAP
+# (metal ECO m1 below). The layout starts from release 1.0.2's netlist, the
+# synthesis of the RTL with its TAP as it was there, which the patch restores
+# on a copy. synth.v, with which sign-off compares the final netlist, is the
+# synthesis of the RTL itself.
+PWC_BASE := $(PWC_BUILD)/base
+PWC_BASE_RTL = $(patsubst rtl/pwc_tap.v,$(PWC_BASE)/rtl/pwc_tap.v,$(PWC_RTL))
+
+$(PWC_BASE)/rtl/pwc_tap.v: rtl/pwc_tap.v flow/eco/m1_base.patch
+	mkdir -p $(@D)
+	patch -s -o - rtl/pwc_tap.v flow/eco/m1_base.patch > $@.new
+	mv $@.new $@
+
+$(PWC_BASE)/synth.v: $(PWC_BASE)/rtl/pwc_tap.v $(call pwc_stamp,synth)
+	mkdir -p $(PWC_BASE)/reports $(PWC_BASE)/logs
+	BUILD_DIR=$(PWC_BASE) THREADS=$(THREADS) RTL_FILES="$(PWC_BASE_RTL)" yosys -c flow/synth.tcl \
+	  > $(PWC_BASE)/logs/synth.log 2>&1 || (tail -20 $(PWC_BASE)/logs/synth.log; exit 1)
+
 # CONSTRAINTS
-$(PWC_BUILD)/reports/constraints_%.txt: $(PWC_BUILD)/synth.v $(call pwc_stamp,constraints)
+$(PWC_BUILD)/reports/constraints_%.txt: $(PWC_BASE)/synth.v $(call pwc_stamp,constraints)
 	$(PWC_ENV) MODE=$* $(OPENROAD) flow/constraints.tcl > $(PWC_BUILD)/logs/constraints_$*.log 2>&1 \
 	  || (tail -20 $(PWC_BUILD)/logs/constraints_$*.log; exit 1)
 
 # FLOORPLAN
-$(PWC_BUILD)/floorplan.odb: $(PWC_BUILD)/synth.v $(PWC_CONSTRAINT_REPORTS) $(call pwc_stamp,floorplan)
+$(PWC_BUILD)/floorplan.odb: $(PWC_BASE)/synth.v $(PWC_CONSTRAINT_REPORTS) $(call pwc_stamp,floorplan)
 	$(PWC_ENV) $(OPENROAD) flow/floorplan.tcl > $(PWC_BUILD)/logs/floorplan.log 2>&1 \
 	  || (tail -20 $(PWC_BUILD)/logs/floorplan.log; exit 1)
 
@@ -224,8 +243,31 @@ endef
 $(eval $(call PWC_ECO_ROUND,$(PWC_BUILD)/eco2,$(PWC_BUILD)/eco))
 $(eval $(call PWC_ECO_ROUND,$(PWC_BUILD)/eco3,$(PWC_BUILD)/eco2/eco))
 
+# METAL ECO M1
+# The TAP's done_seen may fall in Test-Logic-Reset. In release 1.0.2's netlist
+# its next state is an AO21 of done_seen and the Test-Logic-Reset decode, or
+# done_sync and not the decode. Moving the AO21's A2 from the decode to
+# done_sync gives done_sync and (done_seen or not the decode), the mended RTL.
+# No cell is added or moved. The two nets lose their wires and get new guides,
+# and the ECO route connects them.
+PWC_M1 := $(PWC_BUILD)/m1
+
+$(PWC_M1)/eco_shift.odb: $(PWC_BUILD)/eco3/eco.odb flow/eco/m1.tcl $(PWC_SETTINGS)
+	mkdir -p $(PWC_M1)/reports $(PWC_M1)/logs
+	$(PWC_ENV) BUILD_DIR=$(PWC_M1) ECO_START=$< $(OPENROAD) flow/eco/m1.tcl > $(PWC_M1)/logs/m1.log 2>&1 \
+	  || (tail -20 $(PWC_M1)/logs/m1.log; exit 1)
+
+$(PWC_M1)/eco.odb: $(PWC_M1)/eco_shift.odb $(call pwc_stamp,eco_route)
+	rm -f $(PWC_M1)/eco_route_pins.txt $(PWC_M1)/logs/eco_route_*.log
+	for session in 0 1 2 3 4 5; do \
+	  $(PWC_ENV) BUILD_DIR=$(PWC_M1) ECO_INPUT=eco_shift $(OPENROAD) flow/eco_route.tcl > $(PWC_M1)/logs/eco_route_$$session.log 2>&1; \
+	  status=$$?; cp $(PWC_M1)/logs/eco_route_$$session.log $(PWC_M1)/logs/eco_route.log; \
+	  [ $$status -eq 3 ] || break; \
+	done; \
+	[ $$status -eq 0 ] || (tail -20 $(PWC_M1)/logs/eco_route.log; exit 1)
+
 # The final database, DEF, netlist, parasitics, picture and congestion report
-$(PWC_BUILD)/final.odb: $(PWC_BUILD)/eco3/eco.odb $(call pwc_stamp,finish)
+$(PWC_BUILD)/final.odb: $(PWC_M1)/eco.odb $(call pwc_stamp,finish)
 	$(PWC_ENV) QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/finish.tcl > $(PWC_BUILD)/logs/finish.log 2>&1 \
 	  || (tail -20 $(PWC_BUILD)/logs/finish.log; exit 1)
 

@@ -6,6 +6,12 @@ synth = "build/pwc/synth.v"
 odb = "build/pwc/final.odb"
 gds = "build/pwc/final.gds"
 
+# metal ECO m1 on release 1.0.2's routed layout
+[frozen]
+start = "build/pwc/eco3/eco.odb"
+keep = ["ports", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
+reason = "release 1.0.3 moves one gate input of the TAP's done_seen to done_sync on release 1.0.2's layout, and no cell is added, moved or resized"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/pwc_func.sdc", "constraints/pwc_ports.sdc"]
@@ -154,4 +160,4 @@ reason = "the read word, held until the request falls and taken by the AHB side 
 [[crossing]]
 scheme = "other"
 from = ["trst_n"]
-reason = "the TAP's asynchronous reset, as IEEE 1149.1 defines it; every TAP register but the state holds its reset value in Test-Logic-Reset (proof tap_reset), and the state leaves it only on a tck edge with tms low, which the tester holds high across the release, so the release needs no synchronizer"
+reason = "the TAP's asynchronous reset, as IEEE 1149.1 defines it; after trst_n every TAP register but the state keeps its reset value until the TAP leaves Test-Logic-Reset (proof tap_reset), and the state leaves it only on a tck edge with tms low, which the tester holds high across the release, so the release needs no synchronizer"

@@ -3,11 +3,12 @@
 # fault, where it must fail.
 
 FORMAL_BUILD := build/formal
-FORMAL_PROOFS := mbist_start mbist_wait tap_start tap_reset
+FORMAL_PROOFS := mbist_start mbist_wait tap_start tap_reset tap_done
 FORMAL_FAULT_mbist_start := rtl/pwc_mbist.v|s/run_sync \& ~run_seen;/run_sync \& ~run_seen \& ~abort_sync;/
 FORMAL_FAULT_mbist_wait := rtl/pwc_mbist.v|s/if (waited \& abort_sync)/if (abort_sync)/
 FORMAL_FAULT_tap_start := rtl/pwc_tap.v|s/(~mbist_start \& ~dr_shift\[1\])/(~mbist_start)/
-FORMAL_FAULT_tap_reset := rtl/pwc_tap.v|s/end else if (state != TEST_LOGIC_RESET) begin/end else begin/
+FORMAL_FAULT_tap_reset := rtl/pwc_tap.v|s/end else if (state != TEST_LOGIC_RESET) begin/end else if (trst_n) begin/
+FORMAL_FAULT_tap_done := rtl/pwc_tap.v|s/done_seen <= done_seen \& done_sync;/done_seen <= done_seen;/
 
 .PHONY: formal
 
@@ -20,10 +21,11 @@ formal:
 	    mbist_wait) fault='$(FORMAL_FAULT_mbist_wait)' ;; \
 	    tap_start) fault='$(FORMAL_FAULT_tap_start)' ;; \
 	    tap_reset) fault='$(FORMAL_FAULT_tap_reset)' ;; \
+	    tap_done) fault='$(FORMAL_FAULT_tap_done)' ;; \
 	  esac; \
 	  case $$proof in \
 	    mbist_start | mbist_wait) script=mbist_crossing ;; \
-	    tap_start | tap_reset) script=tap ;; \
+	    tap_start | tap_reset | tap_done) script=tap ;; \
 	  esac; \
 	  source=$${fault%%|*}; \
 	  sed "$${fault#*|}" $$source > $(FORMAL_BUILD)/src/$$(basename $$source); \
