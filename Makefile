@@ -20,14 +20,15 @@ early: build/pwc/placed.odb
 # figures recorded in runs/signoff.csv, then our own checks on the same
 # layout, one at a time. Every check runs, and the target fails if any did.
 # Checks in parallel makes raced on the stage stamps and rebuilt the layout
-# under each other (run a102).
+# under each other (run a102). On a kept layout, OWN_CHECK_ARGS gives the
+# checks' makes the -o that make does not pass on.
 OWN_CHECKS := final_floorplan final_scan final_clocks xcheck ir_bist check_views bist_defects scan_capture
 
 signoff: finish handoff
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --record --out build/signoff/pwc || status=1; \
 	for check in $(OWN_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check THREADS=$(THREADS) || { echo "OWN CHECK FAILED $$check"; status=1; }; \
+	  $(MAKE) --no-print-directory $$check THREADS=$(THREADS) $(OWN_CHECK_ARGS) || { echo "OWN CHECK FAILED $$check"; status=1; }; \
 	done; \
 	exit $$status
 
