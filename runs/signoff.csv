@@ -9,16 +9,16 @@ pwc,bench_peak_lookups_per_cycle,4
 pwc,bench_replay_latency_cycles,1
 pwc,bench_workload_power_from_ns,104384
 pwc,bench_workload_power_to_ns,106736
-pwc,cell_area_um2,10583.7
+pwc,cell_area_um2,10590.9
 pwc,core_area_um2,44125.2
 pwc,die_area_um2,46412.5
-pwc,excepted_endpoints,912
+pwc,excepted_endpoints,926
 pwc,exceptions,24
-pwc,hold_slack_ns,0.009792
+pwc,hold_slack_ns,0.010168
 pwc,max_delays_ns,1.176
 pwc,period_ns,1.176
-pwc,power_mw,84.8649
-pwc,setup_slack_ns,0.002539
-pwc,synth_cells,72031
-pwc,timed_endpoints,72225
-pwc,wire_length_um,674256
+pwc,power_mw,84.8547
+pwc,setup_slack_ns,0.011281
+pwc,synth_cells,72035
+pwc,timed_endpoints,72237
+pwc,wire_length_um,674473

@@ -9,12 +9,15 @@ MBIST for all nine macros runs from an IEEE 1149.1 TAP.
 
 <img src="runs/release2/layout.png" alt="placed cells and macros of the final layout, run release2" width="640">
 
-This commit is **release 1.0.2**: release 1.0.1's RTL and flow with the MBIST crossing fix. The TAP decides
-whether a start counts and sends the controller one run level, the controller reads abort only from the fourth cycle
-of a run, and the TAP holds its result copy in Test-Logic-Reset (BIST note, MBIST_CTRL and Abort and resets). Four
-proofs in `tb/formal` (`make formal`, part of `make test`) cover the two cases, each failing on a copy with the old
-logic. Its runs and figures are recorded in the README of the commits that follow it. The text below is release
-1.0.1's.
+This commit is **release 1.0.3**: release 1.0.1's RTL and flow with the MBIST crossing fix of release 1.0.2 and the
+TAP's `done_seen` mend. The TAP decides whether a start counts and sends the controller one run level, the controller
+reads abort only from the fourth cycle of a run, and the TAP holds its result copy in Test-Logic-Reset, where
+`done_seen` may fall but never rise (BIST note, MBIST_CTRL and resets). Five proofs in `tb/formal` (`make formal`,
+part of `make test`) cover these cases, each failing on a copy with the old logic. The layout is release 1.0.2's with
+metal ECO `m1` (`flow/eco/m1.tcl`), which moves one input of the gate before `done_seen`; the floorplan reads the
+synthesis of a copy of the RTL with release 1.0.2's TAP (`flow/eco/m1_base.patch`), and sign-off compares the final
+netlist with the synthesis of the RTL itself. Its runs and figures are recorded in the README of the commits that
+follow it on main. The text below is release 1.0.1's.
 
 The block is **signed off**. Release 1.0 is the layout of run `release2`, one uninterrupted `make signoff` in a
 clean checkout, and its sign-off run `signoff8` ends **SIGNOFF PASS** with 29 checks passed. Every own check of
