@@ -21,10 +21,11 @@ early: build/pwc/placed.odb
 # layout, one at a time. Every check runs, and the target fails if any did.
 # Checks in parallel makes raced on the stage stamps and rebuilt the layout
 # under each other (run a102). On a kept layout, OWN_CHECK_ARGS gives the
-# checks' makes the -o that make does not pass on.
+# checks' makes the -o that make does not pass on. The layout starts from
+# the base netlist, so synth.v, which sign-off reads, is a target of its own.
 OWN_CHECKS := final_floorplan final_scan final_clocks xcheck ir_bist check_views bist_defects scan_capture
 
-signoff: finish handoff
+signoff: synth finish handoff
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --record --out build/signoff/pwc || status=1; \
 	for check in $(OWN_CHECKS); do \

@@ -79,7 +79,7 @@ $(PWC_BASE)/rtl/pwc_tap.v: rtl/pwc_tap.v flow/eco/m1_base.patch
 	mv $@.new $@
 
 $(PWC_BASE)/synth.v: $(PWC_BASE)/rtl/pwc_tap.v $(call pwc_stamp,synth)
-	mkdir -p $(PWC_BASE)/reports $(PWC_BASE)/logs
+	mkdir -p $(PWC_BASE)/reports $(PWC_BASE)/logs $(PWC_BUILD)/reports $(PWC_BUILD)/logs
 	BUILD_DIR=$(PWC_BASE) THREADS=$(THREADS) RTL_FILES="$(PWC_BASE_RTL)" yosys -c flow/synth.tcl \
 	  > $(PWC_BASE)/logs/synth.log 2>&1 || (tail -20 $(PWC_BASE)/logs/synth.log; exit 1)
 
