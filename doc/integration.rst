@@ -8,8 +8,8 @@ protocol are in the interface note (Methone-PWC interface), the budgets and floo
 (Methone-PWC specification).
 
 The views under ``views/`` are those of run ``a103`` (release 1.0.3). The outline, the pin spans and the clock
-arrivals below are read from them. The port timing table, the macro clock leads, the power and scan figures and the
-known limits are still those of ``release2`` (release 1.0), which we have not read again on ``a103``. Its sign-off
+arrivals below are read from them, and so are the port timing table and the macro clock leads. The power and scan
+figures and the known limits are still those of ``release2`` (release 1.0), which we have not read again on ``a103``. Its sign-off
 figures are in the README and its run record (release103). Release 1.0.3 is release 1.0.1 with the MBIST crossing fix
 (BIST note, MBIST_CTRL) and the TAP's ``done_seen`` mend (BIST note, resets), and its ports and outline are release
 1.0's. Its west-edge pins moved by a few microns in release 1.0.2, since the pin placer follows placement; release
@@ -72,9 +72,9 @@ port          frequency  period     uncertainty    domain                   mean
   model (views of ``a103``, no driver on the clock pin). The port budgets count from it. For a rising ``core_clk``
   the model's clock tree arcs span 254.0 to 379.6 ps at SS.
 - The tree stage gives each macro its own clock lead, aimed from the macro's paths, and the early clock gives the
-  macro's inputs their hold. In ``release2`` the macros are clocked 45.9 to 93.2 ps ahead of the registers' mean at SS
-  against aims of 44.6 to 91.1 ps (own check ``final_clocks``). Every lead is within the check's window of 15 ps
-  around its aim, the widest drift being 13.9 ps.
+  macro's inputs their hold. In ``a103`` the macros are clocked 62.7 to 103.6 ps ahead of the registers' mean at SS
+  against aims of 72.8 to 113.9 ps (own check ``final_clocks``). Every lead is within the check's window of 15 ps
+  around its aim, the widest drift being 14.9 ps (bank 6).
 - In scan shift the tester drives all three clock pins from one 100 MHz clock in phase. The block delays the roots of
   ``ahb_clk`` and ``tck`` so that their registers meet the mean arrival of ``core_clk``, and the chains' steps between
   domains pass through lockup latches.
@@ -132,31 +132,31 @@ Every input is assumed driven by a ``BUFx2_ASAP7_75t_R`` and every output loaded
 limits and the SDC.
 
 The timing model's arcs compare with the specification's inside budgets as follows (``make check_views`` on the views
-of ``release2``). An input uses its setup time plus the mean arrival, an output its clock-to-output at 5 fF less the mean
+of ``a103``). An input uses its setup time plus the mean arrival, an output its clock-to-output at 5 fF less the mean
 arrival. Hold room is what remains when the input changes at the reference, after the 8 ps hold uncertainty.
 
 ===============================  ======  ======  ========  ===============  =========  =================
 ports at SS                      used    budget  margin    worst bit        hold room  worst hold bit
 ===============================  ======  ======  ========  ===============  =========  =================
-walker and fill inputs           406.7   611     204.3     wlk0_req_valid   103.6      wlk3_req_va[23]
-walker, fill and replay outputs  549.4   611     61.6      wlk0_replay[15]
-maintenance inputs               385.4   491     105.6     mnt_va[34]       73.2       mnt_va[41]
-maintenance outputs              230.0   611     381.0     mnt_done
-AHB-Lite inputs                  338.9   940     601.1     ahb_htrans[1]    126.1      ahb_hready
-AHB-Lite outputs                 139.5   940     800.5     ahb_hrdata[10]
-scan inputs (functional mode)    249.2   611     361.8     scan_in[9]       79.3       scan_in[7]
-scan outputs (functional mode)   221.3   611     389.7     scan_out[1]
-TAP inputs                       203.0   15,400  15,197.0  tms              53.1       tdi
-TAP output                       237.7   5,400   5,162.3   tdo
+walker and fill inputs           439.6   611     171.4     wlk2_req_valid   113.0      wlk3_req_va[22]
+walker, fill and replay outputs  535.0   611     76.0      wlk0_replay[8]
+maintenance inputs               383.2   491     107.8     mnt_vmid[3]      78.1       mnt_va[27]
+maintenance outputs              204.9   611     406.1     mnt_done
+AHB-Lite inputs                  336.4   940     603.6     ahb_htrans[1]    125.3      ahb_hready
+AHB-Lite outputs                 138.4   940     801.6     ahb_hrdata[8]
+scan inputs (functional mode)    256.6   611     354.4     scan_in[8]       89.7       scan_in[11]
+scan outputs (functional mode)   202.5   611     408.5     scan_out[10]
+TAP inputs                       305.2   15,400  15,094.8  tdi              38.8       tms
+TAP output                       229.3   5,400   5,170.7   tdo
 ===============================  ======  ======  ========  ===============  =========  =================
 
-All figures are in ps. At TT and FF every group has more setup margin: the smallest is 218.6 ps at TT and 271.6 ps
-at FF, both at the maintenance input ``mnt_valid``. Hold room shrinks towards FF, and its smallest is 37.8 ps at TT
-and 27.4 ps at FF (``tdi``).
+All figures are in ps. At TT and FF every group has more setup margin: the smallest is 220.2 ps at TT and 266.2 ps
+at FF, both at the maintenance input ``mnt_valid``. Hold room shrinks towards FF, and its smallest is 30.7 ps at TT
+and 24.2 ps at FF (``tms``).
 
 The model carries no on-chip variation, since OpenSTA sets the derates aside while it writes a model. Sign-off applies
-5% early and late, and there ``signoff8`` met every path: the worst setup slack at SS was 2.5 ps (bank 7's macro
-read data into its write data), and the block's worst hold was 9.8 ps at SS (shift) and 9.9 ps at FF. The integrator applies the same 5% to the
+5% early and late, and there ``a103``'s sign-off met every path: the worst setup slack at SS was 11.3 ps (bank 7's
+macro read data into its write data), and the block's worst hold was 13.6 ps at SS (shift) and 10.2 ps at FF. The integrator applies the same 5% to the
 ``pwc`` instance as to any cell.
 
 Power

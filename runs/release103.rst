@@ -133,11 +133,30 @@ power                               84.9 mW                         84.9 mW
 wire                                674.5 mm                        674.5 mm
 ==================================  ==============================  ==============================
 
+A clean build
+-------------
+
+A clean clone of ``e249ec6``, the first commit with ``a103``'s figures, stopped at the constraints stage: the base
+synthesis made only its own folders, and the constraints stage writes its log under ``build/pwc/logs``. A clean
+``make signoff`` would also have lacked ``synth.v``, since no stage before sign-off needs it once the floorplan reads
+the base netlist. ``b7d1a6c`` mends both, in the Makefiles alone, and is release 1.0.3's commit.
+
+Run ``c103`` is ``make global_route THREADS=8`` in a clean clone of ``b7d1a6c`` with ``build/`` linked to an empty
+folder, from 01:56 to 02:36 (42 min, on 8 cores of its own). Global route: no overflow, setup +5.5 ps and hold +10.0 ps
+over SS and FF, as in ``a102``. Its base netlist and its floorplan, grid, global placement, placement, tree and global
+route databases equal those in ``a102``'s build folder byte for byte. The floorplan and grid there are ``a102``'s own;
+its placement, tree and global route databases were rebuilt from the same sources by release 1.0.2's racing own-check
+makes (release102), so the comparison shows that the flow repeats itself from an empty folder and that the base
+synthesis gives the layout ``a102``'s input.
+
+Its detailed route (``make route``) started at 02:43 and was still running at this commit.
+
 Not run
 -------
 
-- No clean rebuild of release 1.0.3 from an empty folder. ``a103`` reused ``a102``'s stages up to the third ECO round,
-  and ``a102`` itself was built in steps (release102). A clean rebuild would run the whole flow, about 6 hours here.
+- No clean rebuild of release 1.0.3 past the stages above. ``a103`` reused ``a102``'s stages up to the third ECO
+  round, and ``a102`` itself was built in steps (release102). A clean rebuild runs the whole flow, about 8 hours here
+  with the sign-off command and the own checks.
 - No bench run of the fault's case. The bench runs the clocks that design.json states, where done falls before the
   first ``tck`` edge after the update, so it cannot reach the case; the proof takes every clock ratio.
 

@@ -55,6 +55,7 @@ a102       ECO, final   -84.2      -625.8    +10.2        0         0       not 
 a102       ECO, final   -1.6       -1.6      +10.2        0         0       not read     a third ECO round
 a102       full flow    +11.2      0         +10.1        0         0 (9)   23,513 (1)   1.0.2: SIGNOFF PASS
 a103       metal ECO    +11.3      0         +10.2        0         0 (9)   23,513 (1)   1.0.3: SIGNOFF PASS
+c103       groute       +5.5 (3)   0         +10.0 (3)    0         n/a     not read     clean build equals a102
 =========  ===========  =========  ========  ===========  ========  ======  ===========  ==========================
 
 (1) Cells, taps and macros together, from the placement report.
@@ -124,5 +125,5 @@ after the tree's last legalization, and at global route no overflow, setup +5.4 
 ``l14`` are recorded in ``cycle1.rst``, and ``a101`` and ``b101``, the two clean runs of release 1.0.1, in
 ``release101.rst``. ``a102``, release 1.0.2's layout after one, two and three ECO rounds, is recorded in ``release102.rst``,
 and ``cdc1``, the MBIST crossing fix with ``bench22`` and ``bench102`` (the bench on main and on release 1.0.2), in
-``cdc1.rst``. ``a103``, release 1.0.3's metal ECO ``m1`` on ``a102``'s third ECO round, is recorded in
-``release103.rst``.
+``cdc1.rst``. ``a103``, release 1.0.3's metal ECO ``m1`` on ``a102``'s third ECO round, and ``c103``, a clean build of
+release 1.0.3, are recorded in ``release103.rst``.

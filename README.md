@@ -19,11 +19,12 @@ stages kept, ends **SIGNOFF PASS** with 30 checks passed, `frozen` among them (`
 - The layout still starts from release 1.0.2's netlist: the flow synthesizes a copy of the RTL with release 1.0.2's
   TAP, which `flow/eco/m1_base.patch` restores, for the floorplan, and the RTL itself for `synth.v`, which sign-off
   compares with the final netlist. `flow/eco/m1.tcl` makes the change on the third ECO round's routed database. On
-  main these two files stand outside the build: they run at `31f1166`, release 1.0.3's flow, and a layout of main's
+  main these two files stand outside the build: they run at `b7d1a6c`, release 1.0.3's flow, and a layout of main's
   RTL needs neither.
 - `a103` ran in `a102`'s build folder and kept its stages up to the third ECO round (make's `-o`), and `a102` was
   itself built in steps (`runs/release102.rst`). So no uninterrupted clean `make signoff` of release 1.0.3 has run,
-  and by the project's rule it is not signed off yet. Every own check passed
+  and by the project's rule it is not signed off yet. A clean clone of the release commit (run `c103`) rebuilt every
+  stage to the global route byte for byte equal to those in `a102`'s build folder. Every own check passed
   on `a103`, one at a time after the sign-off command, and that make ended with exit status 0.
 
 Releases 1.0 (run `release2`) and 1.0.1 (runs `a101` and `b101`, two clean runs with equal layouts) are signed off,
@@ -93,7 +94,7 @@ committed.
 | 1.0 | `be074a9` | `git checkout be074a9 && make signoff THREADS=8` | signed off on `release2` (`signoff8`); a clean rebuild gives another layout, see `runs/repeat1.rst` |
 | 1.0.1 | `05c0bf1` | `git checkout 05c0bf1 && make signoff THREADS=8` | signed off on `a101` and `b101`, two clean runs with equal layouts, each SIGNOFF PASS with exit status 0 |
 | 1.0.2 | `5b697b3` | `git checkout 5b697b3 && make signoff THREADS=8` | SIGNOFF PASS on `a102` at `3d3b6f3`, built in steps; no uninterrupted clean run yet |
-| 1.0.3 | `e249ec6` | `git checkout e249ec6 && make signoff THREADS=8` | SIGNOFF PASS on `a103` at `31f1166`, metal ECO `m1` on `a102`'s kept stages; no uninterrupted clean run yet |
+| 1.0.3 | `b7d1a6c` | `git checkout b7d1a6c && make signoff THREADS=8` | SIGNOFF PASS on `a103` at `31f1166`, metal ECO `m1` on `a102`'s kept stages; no uninterrupted clean run yet |
 
 ## Release 1.1
 
@@ -164,7 +165,7 @@ The flow changed after `close1` in these places, each with a record in `runs/`:
   round times the nets that it changes on their pins alone. In `a102` a hold buffer of the first round on the 12 fF
   net of `mnt_va[21]` cost the walkers' folds 84.2 ps of setup at SS, and a slew buffer of the second round on a
   30 fF net cost an upper entry's clock gate 1.6 ps, which only the routed results showed (release102).
-- Release 1.0.3's flow (`31f1166`) synthesizes the RTL twice, once with release 1.0.2's TAP for the floorplan, and
+- Release 1.0.3's flow (`b7d1a6c`) synthesizes the RTL twice, once with release 1.0.2's TAP for the floorplan, and
   runs metal ECO `m1` on the third round's routed database before the final stage. The router then also rerouted
   27 nets that the ECO did not touch, clock roots and trunks among them, which moved bank 6's clock lead 1.3 ps
   further from its aim (release103). `make signoff` takes `OWN_CHECK_ARGS`, which passes make's `-o` to the own
