@@ -24,7 +24,8 @@ out of Test-Logic-Reset or later.
 
 Proof ``tap_done`` (``abc pdr``, the TAP from ``trst_n`` low with every input free): once ``done_sync`` has been low,
 ``done_seen`` stays low until the next rise outside Test-Logic-Reset, and that rise copies the result. On the old
-logic it fails at step 11. All nine proofs of ``make formal`` pass on main and each faulty copy fails.
+logic it fails at step 11. ``make formal`` passes its five proofs on release 1.0.3 and its ten on main (with
+``mbist_waited``, verification plan), and each faulty copy fails.
 
 Metal ECO m1
 ------------
@@ -65,15 +66,16 @@ own checks              01:33       60 min   all eight pass, make exits 0
 
 The detailed router also rerouted nets that the ECO did not touch: sign-off's ``frozen`` counts 29 rerouted nets,
 and the wire length changed on 20 of them, 15 clock nets among them (the roots of ``core_clk``, ``ahb_clk`` and
-``tck``, the register trunk of ``core_clk`` and the gated clocks of five upper entries). The mean ``core_clk`` register arrival at SS moved from 349.3 to
-352.8 ps, and the model's clock tree arcs from 249.3 to 375.9 ps to 254.0 to 379.6 ps. Bank 6's clock lead moved
-1.3 ps further from its aim, to 14.9 ps against the own check's window of 15 ps.
+``tck``, the register trunk of ``core_clk`` and the gated clocks of five upper entries). The mean ``core_clk``
+register arrival at SS moved from 349.3 to 352.8 ps, and the model's clock tree arcs from 249.3 to 375.9 ps to 254.0
+to 379.6 ps. Bank 6's clock lead moved 1.3 ps further from its aim, to 14.9 ps against the own check's window of
+15 ps.
 
 Sign-off
 --------
 
 ``make signoff THREADS=8 -o build/pwc/eco3/eco.odb OWN_CHECK_ARGS="-o build/pwc/final.odb"`` at ``31f1166``, with
-the views of ``a103`` committed. The sign-off command ended **SIGNOFF PASS pwc: 30 passed** (``frozen`` is the 30th),
+the views of ``a103`` committed. The sign-off command ended **SIGNOFF PASS pwc: 30 passed** (29 in ``a102``, and ``frozen`` is new),
 with ``antenna``, ``levels``, ``faults`` and ``record`` not applicable.
 
 =============================  ===============  ===============  ===============  ===============
