@@ -151,7 +151,8 @@ its placement, tree and global route databases were rebuilt from the same source
 makes (release102), so the comparison shows that the flow repeats itself from an empty folder and that the base
 synthesis gives the layout ``a102``'s input.
 
-Its detailed route (``make route``) started at 02:43 and was still running at this commit.
+Its detailed route (``make route``) started at 02:43. Its first two passes left 34,917 and 6,519 violations, as
+``a102``'s did, and it was still running at this commit, so its database has not been compared.
 
 Not run
 -------
