@@ -152,7 +152,8 @@ makes (release102), so the comparison shows that the flow repeats itself from an
 synthesis gives the layout ``a102``'s input.
 
 Its detailed route (``make route``) started at 02:43. Its first two passes left 34,917 and 6,519 violations, as
-``a102``'s did, and it was still running at this commit, so its database has not been compared.
+``a102``'s did. We stopped it in its third pass, 82 minutes in, to leave the machine to CI, so its database has not
+been compared.
 
 Not run
 -------
