@@ -56,11 +56,11 @@ Clocks
 port          frequency  period     uncertainty    domain                   mean register arrival
                                     setup, hold                             SS / TT / FF
 ============  =========  =========  =============  =======================  ========================
-``core_clk``  850 MHz    1,176 ps   35.3 ps, 8 ps  all but the AHB slave    349.3 / 275.0 / 233.3 ps
+``core_clk``  850 MHz    1,176 ps   35.3 ps, 8 ps  all but the AHB slave    352.8 / 278.5 / 236.8 ps
                                                    and the TAP, the nine
                                                    macros included
 ``ahb_clk``   500 MHz    2,000 ps   60 ps, 8 ps    AHB-Lite slave           383.2 / 281.1 / 221.4 ps
-``tck``       50 MHz     20,000 ps  600 ps, 8 ps   TAP                      376.5 / 280.6 / 224.5 ps
+``tck``       50 MHz     20,000 ps  600 ps, 8 ps   TAP                      376.6 / 280.6 / 224.5 ps
 ============  =========  =========  =============  =======================  ========================
 
 - The three clocks are mutually asynchronous, and each runs at most at its rated frequency. Every crossing is
